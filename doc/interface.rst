@@ -247,8 +247,8 @@ the block decodes a 4 KiB window. Unlisted bits read as zero and ignore writes.
      - INTERVAL
      - rw
      - 32
-     - [5:0] interval length L in units of 256 cycles; a write below 4 stores 4
-       and above 35 stores 35
+     - [5:0] interval length L in units of 256 cycles; a write stores its
+       bits [5:0] clamped to 4 to 35
    * - 0x008
      - FAIR_MIN
      - rw
@@ -278,8 +278,9 @@ the block decodes a 4 KiB window. Unlisted bits read as zero and ignore writes.
      - STATUS
      - r
      - 0
-     - [0] commit busy, [1] snapshot busy, [2] core in reset, [3] commit
-       aborted, [4] snapshot aborted
+     - [0] commit busy, [1] snapshot busy (the command's request or its
+       acknowledge is still high), [2] core in reset, [3] commit aborted, [4]
+       snapshot aborted
    * - 0x020
      - OVERRUNS
      - r
@@ -338,9 +339,12 @@ OKAY response has no wait state.
 
 These transfers get the two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high) and change nothing: an unmapped offset, a size
-other than 32 bits, a write to a read-only register, a commit while STATUS[0] or
-the handshake's acknowledge is high, a snapshot while STATUS[1] or its
-acknowledge is high, and a commit or snapshot while STATUS[2] is high.
+other than 32 bits, a write to a read-only register, a commit while STATUS[0] is
+high, a snapshot while STATUS[1] is high, a command in the cycle right after an
+accepted command of its kind, and a commit or snapshot while STATUS[2] is high.
+The decision is taken in the address phase, whatever the write data. A command
+whose data phase meets the start of a core reset is answered OKAY, is not
+started, and sets its aborted bit.
 
 Where requests meet
 -------------------

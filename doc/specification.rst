@@ -311,6 +311,37 @@ The committed probe queue selects one queue whose newest step is kept (share and
 depth). The snapshot copies it with the counters, so that software can follow
 one queue's share.
 
+Controller timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cycle relations are fixed by the pipeline and are what the testbench
+predicts. Let R be the first cycle of an interval in which ``depth_ready`` is
+high.
+
+- A descriptor on the top's pins in cycle R - 13 or later takes the interval's
+  epoch, fraction and drop enable; one in cycle R - 14 or earlier takes the
+  previous ones. All slices change in the same cycle.
+- In cycle R - 13 + m the descriptors take fraction floor(m / L), for
+  0 <= m < 256 L, where L is the interval length applied at the interval's
+  start.
+- Before the first interval the epoch, fraction and drop enable are 0, and the
+  first interval has epoch 1.
+- A depth sample taken in cycle t is written to its slice's tables so that a
+  descriptor on the top's pins in cycle t + 25 or later uses the new fair word,
+  and one in cycle t + 24 or earlier the old one.
+- After ``rst_n`` is released (edge 1 is the first ``clk`` edge with ``rst_n``
+  high), the slices' ``ctl_ready`` rises after edge 70 and the first
+  ``depth_ready`` after edge 90.
+- The interval length and the drop enable of a commit apply at the interval
+  start. The gains, references, clamps and the probe queue apply to samples
+  taken in cycle R - 32 or later, which reaches back into the last 15 cycles of
+  a sweep that runs to the end of its interval. Copying the whole set twice to
+  avoid this was not worth its 457 flip-flops.
+- If the 512th distinct queue is taken in cycle t, ``depth_ready`` is still
+  high in cycle t + 1; a sample taken then is a repeat and is discarded. A
+  sweep closed by the next interval start processes every sample taken before
+  that start.
+
 Registers and crossings
 -----------------------
 
@@ -346,8 +377,7 @@ Handshake rules
 
 Each side of a 4-phase handshake returns its own signal to zero in its reset and
 never starts a transfer until the other side's signal is zero. The ``hclk`` side
-sees the core's reset through a reset synchronizer that asserts at once: while it
-is asserted the ``hclk`` side withdraws any open request, sets the command's
+sees the core's reset through a two-flop synchronizer: while it is asserted the ``hclk`` side withdraws any open request, sets the command's
 aborted status bit and answers commit and snapshot with ERROR. After its reset
 the core ignores a request until it has seen it at zero. Neither reset alone can
 hang a handshake or apply a configuration from before a core reset.
@@ -379,14 +409,15 @@ Resets
 synchronizer (two flip-flops) and a distribution pipeline of two registers to the
 slices, whose port register makes a third. 8 cycles cover the synchronizer and
 the distribution and leave every slice's synchronous reset asserted for at least
-two edges. The ``hclk`` side's copy of the core reset asserts asynchronously, so
-even the shortest ``rst_n`` aborts an open command.
+two edges. 8 cycles (9.2 ns) also span more than three ``hclk`` cycles, so the
+``hclk`` side's synchronized copy of the core reset is asserted for at least one
+cycle and aborts an open command.
 
 First cycles after ``rst_n`` ends: the slices are in reset for 5 more cycles and
 then sweep their tables for 64; ``dec_valid`` stays low and descriptors are
 ignored throughout. ``depth_ready`` stays low until every slice reports ready and
 the first interval starts. On ``hclk``, commit and snapshot get ERROR until the
-core reset synchronizer releases (two ``hclk`` edges); other registers and the
+synchronized core reset releases (two ``hclk`` edges); other registers and the
 last snapshot are served throughout.
 
 ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flip-flops,
