@@ -1,0 +1,92 @@
+include = "signoff/afd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/afd_top/synth/afd_top.v"
+def = "build/afd_top/final/afd_top.def"
+gds = "build/afd_top/final/afd_top.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "afd_slice"
+lef = "build/afd_slice/views/afd_slice.lef"
+gds = "build/afd_slice/final/afd_slice.gds"
+lib = { slow = "build/afd_slice/views/afd_slice_ss.lib", typical = "build/afd_slice/views/afd_slice_tt.lib", fast = "build/afd_slice/views/afd_slice_ff.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/afd_top_drive.sdc", "constraints/afd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afd_top_drive.sdc", "constraints/afd_top_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.*"]
+reason = "rst_n is asserted at any time and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_fabric.*"]
+reason = "the fabric side sees the core reset through a two-flop synchronizer and withdraws open requests"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit_cdc.request", "u_snapshot_cdc.request"]
+reason = "commit and snapshot requests, 4-phase handshake from hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit_cdc.acknowledge", "u_snapshot_cdc.acknowledge"]
+reason = "commit and snapshot acknowledges, 4-phase handshake from clk to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_commit_cdc.hold*"]
+reason = "the hold registers are loaded before the request rises and stay until it falls, and the core copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_cdc.frozen*"]
+reason = "the frozen counters change only while the request is low, and the fabric copies them only on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, so burst, protection and lock are not needed and NONSEQ is told from SEQ by nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[31:12]", "ahb_haddr[1:0]", "ahb_hwdata[31:20]"]
+reason = "the register map decodes a 4 kB window of word addresses, and no register is wider than 20 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[35:32]"]
+reason = "the top's own chain inputs are connected only when its chains are stitched"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[35:32]"]
+reason = "the top's own chain outputs are tied low until its chains are stitched"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
