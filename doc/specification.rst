@@ -46,7 +46,13 @@ Levels and clocks
      - shift runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` high
    * - sizing parameter
      - ``ROWS``
-     - sketch rows, in the package, 3 to 5
+     - sketch rows, in the package, 5 (3 to 5 allowed)
+
+ROWS is 5, the largest allowed value. The first synthesis at ROWS = 4 gave
+9,344 cells per slice against the estimate of about 26,000, and the placed slice
+at ROWS = 5 has 11,919 cells (block 114,581 against about 224,000). The design
+therefore stays below the size estimate, and we neither pad it nor cut its
+function. Each slice has 12 register files, 96 in the block.
 
 Every clock in every mode has a setup uncertainty of 3% of its period and a hold
 uncertainty of 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and
@@ -444,23 +450,59 @@ stitching.
 Floorplan
 ---------
 
-The eight slices stand in one row along the south edge, pipe 0 at the west, 10 um
-apart. Each slice's descriptor and decision pins face its own stretch of the
-south edge. Above the slice row runs a horizontal channel for the write-back and
-read-return buses. Above that, a band as tall as the keep-out holds the top's
-logic: the controller at the west end, where the depth stream enters, then the
-registers and crossings under the AHB pins on the north edge. The keep-out is a
-square at the north-east corner of 6% of the outline, with a placement blockage,
-routing blockages on M1 to M7 and no power straps.
+The eight slices stand in one row along the south edge, pipe 0 at the west,
+10.368 um apart. Each slice's descriptor and decision pins face its own stretch
+of the south edge. Above the slice row runs a horizontal channel for the
+write-back and read-return buses. Above that, the top's logic takes the band
+under the AHB pins on the north edge, and the depth stream enters on the west
+edge. The keep-out is a square at the north-east corner of 6% of the outline,
+with a placement blockage, routing blockages on M1 to M7 and no power straps.
 
 Inside a slice the macros stand in two columns at the west and east edges, pin
 edges facing the centre (the west column mirrored). Row r's two macros sit side
 by side at one height, with its loop logic between them. The fair table is at the
 south end of the west column and the state table at the south end of the east
-column, so both columns are 4 x 33.6 + 28.0 = 162.4 um tall at ROWS = 4.
-Descriptor and decision pins are on the south edge, everything else on the north.
+column. Descriptor and decision pins are on the south edge, everything else on
+the north.
 
-Sizes are derived from the first placement and recorded with the runs.
+The main sizes follow from the macros and the placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - column height
+     - 196.96 um
+     - 28.0 (table) + 5 x 33.6 (sketch macros) + 5 x 0.192 (gaps on the M4 pitch)
+   * - slice core
+     - 49.248 x 202.500 um
+     - column, a 1.08 um halo and a 4.32 um band of rows for the north port
+       registers, rounded to rows; the width gives 53% utilization to the placed
+       cells, taps and macros (3,277 um2 of macros)
+   * - slice die
+     - 51.840 x 206.820 um
+     - core with 1.296 um and 2.16 um margins
+   * - slice pitch
+     - 62.208 um
+     - slice die and a channel of 10.368 um, within the 12 um limit
+   * - slice row
+     - 484.72 um
+     - eight slices and seven channels
+   * - top die
+     - 732.240 x 367.200 um
+     - width about twice the height (1.99), with the slice row, the bus channel
+       (21.6 um), the top's logic band and the keep-out above the slices
+   * - keep-out
+     - 127.008 um square
+     - 6.00% of the outline, at the north-east corner
+
+These figures are from the placement at ROWS = 5 recorded with the runs. The
+slice row is centred in the die, so the keep-out stands over the logic band
+and not over slices 6 and 7, and no region holds the controller at the west
+end: the placer puts it above slices 2 to 4, where its paths to the bus
+channel are shortest. Placed timing meets the target either way.
 
 Power and clock
 ---------------

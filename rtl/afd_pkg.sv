@@ -2,7 +2,7 @@
 package afd_pkg;
 
   // SIZES
-  localparam int ROWS = 4;
+  localparam int ROWS = 5;
   localparam int SLICES = 8;
   localparam int SIG_W = 64;
   localparam int QUEUE_W = 6;
