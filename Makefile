@@ -1,0 +1,200 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Synthesis maps to the slow corner. RVT is the base flavour, LVT and SLVT serve
+# the late paths, and SLVT is held to 25% of the cells by make slvt.
+VTS := RVT LVT SLVT
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+SLOW_LIBS := $(foreach vt,$(VTS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+KIT_RC := $(PLATFORM_DIR)/setRC.tcl
+
+# DFFHQx4 has no scan twin. Scan flops are swapped in by the layout scripts, and
+# clock gates come only from the RTL's own wrapper.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# RTL
+SLICE_RTL := rtl/afd_pkg.sv rtl/afd_sram_128x64.sv rtl/afd_sram_64x64.sv \
+	$(sort $(wildcard rtl/afd_slice*.sv)) rtl/afd_sketch_row.sv
+TOP_PACKAGES := rtl/afd_pkg.sv $(filter-out rtl/afd_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+TOP_RTL := $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+# CONSTRAINTS
+SLICE_SDC_DRIVE := constraints/afd_slice_drive.sdc
+SLICE_SDC_FUNC := constraints/afd_slice_func.sdc
+SLICE_SDC_SHIFT := constraints/afd_slice_shift.sdc
+TOP_SDC_DRIVE := constraints/afd_top_drive.sdc
+TOP_SDC_FUNC := constraints/afd_top_func.sdc
+TOP_SDC_SHIFT := constraints/afd_top_shift.sdc
+
+# SYNTHESIS OUTPUTS
+SLICE_SYNTH := $(BUILD)/afd_slice/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/afd_slice.v
+SLICE_STAGES := $(SLICE_SYNTH)/stages
+TOP_SYNTH := $(BUILD)/afd_top/synth
+TOP_NETLIST := $(TOP_SYNTH)/afd_top.v
+TOP_STAGES := $(TOP_SYNTH)/stages
+
+# TOOLS
+include $(sort $(wildcard tools/*.mk))
+
+# LAYOUT HOOKS
+# The layout include may set these before this point. The top takes the placed
+# slice's Liberty view in place of a black box once SLICE_LIBERTY names one.
+SLICE_PLACED_DEF ?= $(BUILD)/afd_slice/place/afd_slice.def
+SLICE_PLACED_NETLIST ?= $(BUILD)/afd_slice/place/afd_slice.v
+SLICE_GDS ?= $(BUILD)/afd_slice/final/afd_slice.gds
+TOP_GDS ?= $(BUILD)/afd_top/final/afd_top.gds
+SLICE_LIBERTY ?=
+
+# STAMPS
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the content of the
+# inputs or the settings change, so that a stage never reruns on dates alone.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+SYNTH_SETTINGS := $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(KIT_LEFS) $(DONT_USE) $(SYNTH_AIM)
+
+.PHONY: all synth-slice synth-top equiv-slice equiv-slice-placed equiv-top slvt slvt-test \
+	bench early early-slice early-top ci signoff tools-check FORCE
+
+all: synth-slice synth-top
+
+# SLICE SYNTHESIS
+synth-slice: $(SLICE_NETLIST)
+
+$(SLICE_SYNTH)/inputs.sha256: $(SLICE_RTL) $(SLICE_SDC_DRIVE) $(SLICE_SDC_FUNC) $(SYNTH_FILES) FORCE
+	@$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC_DRIVE) $(SLICE_SDC_FUNC) $(SYNTH_FILES),$(SYNTH_SETTINGS))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha256
+	@echo "synthesis of afd_slice, log in $(SLICE_SYNTH)/synth.log"
+	@rm -rf $@ $(SLICE_STAGES)
+	@$(call synthesize,afd_slice,$(SLICE_SYNTH),$(SLICE_RTL),$(SLICE_SDC_DRIVE) $(SLICE_SDC_FUNC),,,rst_n)
+	@grep -E 'FLOW-040' $(SLICE_SYNTH)/synth.log
+
+# TOP SYNTHESIS
+synth-top: $(TOP_NETLIST)
+
+TOP_BLACKBOXES := $(if $(SLICE_LIBERTY),,afd_slice)
+
+$(TOP_SYNTH)/inputs.sha256: $(TOP_RTL) $(TOP_SDC_DRIVE) $(TOP_SDC_FUNC) $(SYNTH_FILES) $(SLICE_LIBERTY) FORCE
+	@$(call stamp,$@,$(TOP_RTL) $(TOP_SDC_DRIVE) $(TOP_SDC_FUNC) $(SYNTH_FILES) $(SLICE_LIBERTY),$(SYNTH_SETTINGS) $(TOP_BLACKBOXES))
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
+	@echo "synthesis of afd_top, log in $(TOP_SYNTH)/synth.log"
+	@rm -rf $@ $(TOP_STAGES)
+	@$(call synthesize,afd_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC_DRIVE) $(TOP_SDC_FUNC),$(TOP_BLACKBOXES),$(SLICE_LIBERTY),rst_n hresetn)
+	@grep -E 'FLOW-040' $(TOP_SYNTH)/synth.log
+
+# EQUIVALENCE
+# equiv-slice proves the synthesized slice. Another netlist of the slice is
+# proved with SLICE_EQ_NETLIST=FILE, and one with stitched chains also needs
+# SLICE_EQ_REMOVE=scan_out.
+EQUIV_DIR := $(BUILD)/equiv
+SLICE_EQ_NETLIST ?= $(SLICE_NETLIST)
+SLICE_EQ_REMOVE ?=
+SLICE_EQ_WORK := $(EQUIV_DIR)/afd_slice_$(notdir $(patsubst %/,%,$(dir $(SLICE_EQ_NETLIST))))
+
+equiv-slice: $(SLICE_EQ_WORK).pass
+
+equiv-slice-placed:
+	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST) SLICE_EQ_REMOVE=scan_out
+
+$(SLICE_EQ_WORK).sha256: $(SLICE_EQ_NETLIST) $(SLICE_NETLIST) FORCE
+	@$(call stamp,$@,$(SLICE_EQ_NETLIST) $(SLICE_NETLIST) $(SLICE_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SLICE_EQ_REMOVE))
+
+$(SLICE_EQ_WORK).pass: $(SLICE_EQ_WORK).sha256
+	@echo "equivalence of $(SLICE_EQ_NETLIST) with the RTL, log in $(SLICE_EQ_WORK).log"
+	@rm -f $@
+	@$(call prove,afd_slice,$(SLICE_EQ_NETLIST),$(SLICE_STAGES),$(SLICE_RTL),$(SLICE_EQ_WORK),clk,scan_en 0 test_mode 0,$(SLICE_EQ_REMOVE),)
+	@grep -h 'Verdict' $(SLICE_EQ_WORK).log | cut -c1-160
+	@touch $@
+
+TOP_EQ_WORK := $(EQUIV_DIR)/afd_top_synth
+
+equiv-top: $(TOP_EQ_WORK).pass
+
+$(TOP_EQ_WORK).sha256: $(TOP_NETLIST) FORCE
+	@$(call stamp,$@,$(TOP_NETLIST) $(TOP_RTL) $(EQUIV_FILES),$(EQUIV_VERSION))
+
+$(TOP_EQ_WORK).pass: $(TOP_EQ_WORK).sha256
+	@echo "equivalence of $(TOP_NETLIST) with the RTL, log in $(TOP_EQ_WORK).log"
+	@rm -f $@
+	@$(call prove,afd_top,$(TOP_NETLIST),$(TOP_STAGES),$(TOP_RTL),$(TOP_EQ_WORK),clk hclk,scan_en 0 test_mode 0,,$(TOP_BLACKBOXES))
+	@grep -h 'Verdict' $(TOP_EQ_WORK).log | cut -c1-160
+	@touch $@
+
+# SLVT SHARE
+SLVT_OVER_LIMIT := $(BUILD)/slvt/over_limit.v
+
+slvt: $(SLICE_NETLIST) $(TOP_NETLIST) slvt-test
+	tclsh scripts/slvt_share.tcl $(SLICE_NETLIST) $(TOP_NETLIST) $(wildcard $(SLICE_PLACED_DEF) $(TOP_PLACED_DEF))
+
+# A netlist with half its cells in SLVT must be refused.
+slvt-test: $(SLVT_OVER_LIMIT)
+	@if tclsh scripts/slvt_share.tcl $< > $<.txt; then cat $<.txt; echo "slvt_share passed $<"; exit 1; fi
+	@cat $<.txt
+	@grep -q 'over the 25.0% limit' $<.txt
+	@echo "slvt_share refused $<, as it should"
+
+$(SLVT_OVER_LIMIT):
+	@mkdir -p $(@D)
+	@printf '%s\n' 'module over_limit (a, y);' '  input a;' '  output y;' '  wire n1, n2, n3;' \
+		'  INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));' '  INVx1_ASAP7_75t_SL u2 (.A(n1), .Y(n2));' \
+		'  INVx1_ASAP7_75t_R u3 (.A(n2), .Y(n3));' '  BUFx2_ASAP7_75t_L u4 (.A(n3), .Y(y));' \
+		'endmodule' > $@
+
+# SIGN-OFF
+# SIGNOFF_DIR may name another folder of configurations, for a trial of a change
+# to them outside the checkout.
+SIGNOFF_DIR ?= signoff
+
+bench:
+	signoff run $(SIGNOFF_DIR)/afd_slice.toml --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_DIR)/afd_top.toml --only lock,design,bench,mutants
+
+early: early-slice early-top
+
+early-slice: $(SLICE_PLACED_DEF)
+	signoff run $(SIGNOFF_DIR)/afd_slice.toml --early $(SLICE_PLACED_DEF)
+
+early-top: $(TOP_PLACED_DEF)
+	signoff run $(SIGNOFF_DIR)/afd_top.toml --early $(TOP_PLACED_DEF)
+
+# The continuous-integration run: bench with mutants, the slice through placement
+# and the proof of its netlist, the early checks of both levels, the floorplan,
+# SLVT, reset and scan checks, and the runs that show those checks refusing bad
+# inputs.
+ci:
+	$(MAKE) bench
+	$(MAKE) $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST)
+	$(MAKE) equiv-slice-placed
+	$(MAKE) early-slice
+	$(MAKE) early-top
+	$(MAKE) check-floorplan check-floorplan-bad check-flow-bad slvt
+	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
+
+# Every level to GDS, the slice first, then the whole sign-off of each.
+signoff: $(SLICE_GDS) $(TOP_GDS)
+	signoff run $(SIGNOFF_DIR)/afd_slice.toml
+	signoff run $(SIGNOFF_DIR)/afd_top.toml
+
+FORCE:
+
+# A target that no rule in this checkout builds fails here by name.
+.DEFAULT:
+	@test -e $@ || { echo "make: nothing in this checkout builds $@"; exit 1; }
