@@ -18,11 +18,60 @@ model = ["models/fakeregfile_64x64.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/afd_slice_drive.sdc", "constraints/afd_slice_func.sdc"]
+sdc = ["constraints/afd_slice_func.sdc", "constraints/afd_slice_drive.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/afd_slice_drive.sdc", "constraints/afd_slice_shift.sdc"]
+sdc = ["constraints/afd_slice_shift.sdc", "constraints/afd_slice_drive.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 # SCAN
 [[inserted]]

@@ -17,18 +17,18 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "afd_slice"
-lef = "build/afd_slice/views/afd_slice.lef"
+lef = "build/afd_slice/abstract/afd_slice.lef"
 gds = "build/afd_slice/final/afd_slice.gds"
-lib = { slow = "build/afd_slice/views/afd_slice_ss.lib", typical = "build/afd_slice/views/afd_slice_tt.lib", fast = "build/afd_slice/views/afd_slice_ff.lib" }
+lib = { slow = "build/afd_slice/abstract/afd_slice_SS.lib", typical = "build/afd_slice/abstract/afd_slice_TT.lib", fast = "build/afd_slice/abstract/afd_slice_FF.lib" }
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/afd_top_drive.sdc", "constraints/afd_top_func.sdc"]
+sdc = ["constraints/afd_top_func.sdc", "constraints/afd_top_drive.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/afd_top_drive.sdc", "constraints/afd_top_shift.sdc"]
+sdc = ["constraints/afd_top_shift.sdc", "constraints/afd_top_drive.sdc"]
 
 # CROSSINGS
 [[crossing]]
@@ -83,6 +83,34 @@ reason = "the top's own chain inputs are connected only when its chains are stit
 what = "constant_output"
 names = ["scan_out[35:32]"]
 reason = "the top's own chain outputs are tied low until its chains are stitched"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 # SCAN
 [[inserted]]
