@@ -31,7 +31,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forward",
+      "+test=boundary",
+      "+test=saturate",
+      "+test=share",
+      "+test=fairness",
+      "+test=rounding",
+      "+test=tables",
+      "+test=reset",
+      "+test=rows"
     ]
   },
   "spec": "doc/specification.rst",
