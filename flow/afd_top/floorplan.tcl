@@ -4,12 +4,21 @@ link_design afd_top
 read_sdc_strict $::env(SDC)
 
 # OUTLINE
-# From the south: a strip for the port buffers, the slice row, the channel of
-# the write-back and read-return buses, and a band as tall as the keep-out,
-# which is a square of 6% of the outline at the north-east corner. With the
-# die twice as wide as tall, the keep-out's side is sqrt(0.12) H, so
-# H = (strip + slice + channel) / (1 - sqrt(0.12)). A slice row wider than 2H
-# widens the die instead, and H then solves H - sqrt(0.06 W H) = strip + slice + channel.
+# From the south: a margin, a strip for the port buffers, the slice row, the
+# channel of the write-back and read-return buses, a band for the top's logic
+# and a margin. From the west: a margin, the row of eight slices and a
+# clearance. The keep-out is a square of 6% of the outline at the north-east
+# corner, side s = sqrt(0.06 W H), placed where the die comes out smaller:
+#   beside slice 7, so that W - s = margin + row + clearance, and with W = 2H
+#     H = (margin + row + clearance) / (2 - sqrt(0.12))
+#   over the whole row, its south edge on the channel, so that H - s = stack
+#     (margin, strip, slice and channel), and with W = 2H
+#     H = stack / (1 - sqrt(0.12))
+# H is rounded up to rows, and W beside slice 7 then solves the first equation
+# exactly. The channel and the band must still hold the top's own cells, taps
+# and repair (about 4,000 um2), so the band is at least 21.6 um. The placed
+# slice gives 597.888 x 300.240 um with a 103.680 um keep-out beside slice 7,
+# against 734.832 x 367.200 um with it over the row.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set slices {}
@@ -22,26 +31,35 @@ foreach inst [$block getInsts] {
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($units)}]
 set slice_height [expr {[$slice_master getHeight] / double($units)}]
-set gap 10.0
+set gap 10.368            ;# between slices, 24 sites
+set clearance 4.32        ;# slice 7 to the keep-out
 set margin 2.16
 set strip 8.64
 set channel 21.6
+set band_min 21.6
 set stack [expr {$margin + $strip + $slice_height + $channel}]
-set row_width [expr {[dict size $slices] * $slice_width + ([dict size $slices] - 1) * $gap}]
+set pitch [expr {$slice_width + $gap}]
+set row_width [expr {[dict size $slices] * $pitch - $gap}]
 
-set height [expr {$stack / (1 - sqrt(0.12))}]
-set width [expr {2 * $height}]
-if {$row_width + 2 * $margin > $width} {
-  set width [expr {$row_width + 2 * $margin}]
-  set root [expr {(sqrt(0.06 * $width) + sqrt(0.06 * $width + 4 * $stack)) / 2}]
-  set height [expr {$root * $root}]
-  puts "floorplan: the slice row sets the width"
-}
+set beside [expr {$margin + $row_width + $clearance}]
+set height [expr {max($beside / (2 - sqrt(0.12)), $stack + $band_min + $margin)}]
 set height [expr {ceil($height / 2.16) * 2.16}]
-set width [expr {ceil($width / 0.432) * 0.432}]
+set root [expr {(sqrt(0.06 * $height) + sqrt(0.06 * $height + 4 * $beside)) / 2}]
+set width [expr {ceil($root * $root / 0.432) * 0.432}]
+
+set beside_row 1
+set over_height [expr {ceil($stack / (1 - sqrt(0.12)) / 2.16) * 2.16}]
+set over_width [expr {ceil(max(2 * $over_height, $row_width + 2 * $margin) / 0.432) * 0.432}]
+if {$over_width * $over_height < $width * $height} {
+  set width $over_width
+  set height $over_height
+  set beside_row 0
+  puts "floorplan: the keep-out stands over the slice row"
+}
 set keepout [expr {floor(sqrt(0.06 * $width * $height) / 0.432) * 0.432}]
-puts [format "floorplan: die %.3f x %.3f um, keep-out %.3f um square (%.2f%%), slice row %.3f um" \
-  $width $height $keepout [expr {100 * $keepout * $keepout / ($width * $height)}] $row_width]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), keep-out %.3f um square (%.2f%%), slice row %.3f um, logic band %.3f um" \
+  $width $height [expr {$width * $height}] $keepout [expr {100 * $keepout * $keepout / ($width * $height)}] $row_width \
+  [expr {$height - $stack - $margin}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
@@ -50,18 +68,17 @@ source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SLICE ROW
-# Pipe 0 is at the west, the row is centred, and each origin sits on the
-# 0.432 um grid of sites and M5 tracks and on the 2.16 um grid of rows and
-# M4 tracks, so that the slices' own pins and grid land on the top's tracks.
-set slice_y [expr {floor(($height - $keepout - $channel - $slice_height) / 2.16) * 2.16}]
-set row_x [expr {round(($width - $row_width) / 2 / 0.432) * 0.432}]
-set pitch [expr {ceil(($slice_width + $gap) / 0.432) * 0.432}]
+# Pipe 0 is at the west. Each origin sits on the 0.432 um grid of sites and
+# M5 tracks and on the 2.16 um grid of rows and M4 tracks, so that the
+# slices' own pins and grid land on the top's tracks.
+set slice_y [expr {$margin + $strip}]
 dict for {pipe inst} $slices {
-  set x [expr {$row_x + $pipe * $pitch}]
+  set x [expr {$margin + $pipe * $pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
-puts [format "floorplan: slices at y %.3f, pitch %.3f um, gap %.3f um" $slice_y $pitch [expr {$pitch - $slice_width}]]
+puts [format "floorplan: slices at x %.3f to %.3f, y %.3f, pitch %.3f um, gap %.3f um" \
+  $margin [expr {$margin + $row_width}] $slice_y $pitch $gap]
 
 # KEEP-OUT
 set keepout_box [list [expr {$width - $keepout}] [expr {$height - $keepout}] $width $height]
@@ -70,8 +87,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   create_obstruction -region $keepout_box -layer $layer
 }
 
-# Rows are taken out of the keep-out and of the channels between slices, so
-# that no tap or cell lands there. The channels are left to routing.
+# Rows are taken out of the keep-out, the channels between slices and the
+# clearance east of slice 7, so that no tap or cell lands there. The channels
+# are left to routing.
 proc clear_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -98,13 +116,20 @@ proc clear_rows {x0 y0 x1 y1} {
     }
   }
 }
-clear_rows {*}$keepout_box
+# Rows stop 1.08 um short of the keep-out. A rail along its south edge would
+# be cut off the grid by the obstructions.
+lassign $keepout_box keepout_x keepout_y
+clear_rows [expr {$keepout_x - 1.08}] [expr {$keepout_y - 1.08}] $width $height
 dict for {pipe inst} $slices {
-  if {$pipe > 0} {
-    set west [[dict get $slices [expr {$pipe - 1}]] getBBox]
-    set east [$inst getBBox]
-    clear_rows [expr {[$west xMax] / double($units)}] $slice_y [expr {[$east xMin] / double($units)}] [expr {$slice_y + $slice_height}]
+  set from [expr {[[$inst getBBox] xMax] / double($units)}]
+  if {[dict exists $slices [expr {$pipe + 1}]]} {
+    set to [expr {[[[dict get $slices [expr {$pipe + 1}]] getBBox] xMin] / double($units)}]
+  } elseif {$beside_row} {
+    set to [expr {$width - $keepout}]
+  } else {
+    continue
   }
+  clear_rows $from $slice_y $to [expr {$slice_y + $slice_height}]
 }
 
 # TAPS
@@ -113,9 +138,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # Each pipe's descriptor and decision pins sit right under its slice's own,
-# in the same span and order. The depth stream enters on the west edge, where
-# the controller is, and everything else on the north edge west of the
-# keep-out, the AHB pins east of the controller's quarter of the width.
+# in the same span and order. The depth stream enters on the west edge above
+# the slice row, where the controller is, and everything else on the north
+# edge west of the keep-out, the AHB pins east of the controller's quarter of
+# the width.
 # Regions that held the controller and the registers at these places cost
 # 150 ps on the step's paths to the probe registers, so the placer is left to
 # follow the pins alone.
@@ -150,7 +176,7 @@ foreach name $north {
     lappend ahb $name
   }
 }
-set_io_pin_constraint -pin_names $depth -region left:*
+set_io_pin_constraint -pin_names $depth -region left:[expr {$slice_y + $slice_height}]-[expr {$height - $margin}]
 set ahb_from [expr {round(0.25 * $width / 0.432) * 0.432}]
 set_io_pin_constraint -pin_names $ahb -region top:$ahb_from-[expr {$width - $keepout - $margin}]
 set_io_pin_constraint -pin_names [lmap name $north {expr {$name in $ahb ? [continue] : $name}}] \
