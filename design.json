@@ -46,13 +46,23 @@
     "files": [
       "tb/afd_model_pkg.sv",
       "tb/afd_bench_pkg.sv",
+      "tb/afd_top_bench_pkg.sv",
       "tb/afd_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=commit",
+      "+test=snapshot",
+      "+test=depth",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_commit",
+      "+test=reset_snapshot"
     ]
   },
   "spec": "doc/specification.rst",
