@@ -26,8 +26,8 @@ First review
      - high
      - The slice compares the estimate with the share for the elapsed part of
        the interval (fair x (fraction + 1) / 256), formed in cycles 3 to 8.
-     - slice ``share`` (fraction 0, mid and 255), slice ``fairness`` (two
-       flows, one queue)
+     - slice ``share`` (fraction 0, 127, 128 and 255), slice ``fairness``
+       (two flows in one queue keep 320.0 and 306.0 units at a share of 300)
    * - R2
      - A transfer in the first ``hclk`` cycle after ``hresetn`` is answered
        OKAY and lost; commit and snapshot are answered OKAY during ``rst_n``.
@@ -35,7 +35,8 @@ First review
      - ``hresetn`` is the synchronous reset of the ``hclk`` flip-flops; the
        core reset reaches ``hclk`` through a reset synchronizer, and commit and
        snapshot get ERROR while it is asserted.
-     - top ``reset``
+     - top ``reset_fabric`` (a transfer in the first cycle after
+       ``hresetn``), top ``reset_core`` (commit and snapshot during ``rst_n``)
    * - R3
      - A counter read during a snapshot mixes an old high word with a new low
        word.
@@ -43,24 +44,27 @@ First review
      - The core freezes all counters, and the ``hclk`` side loads its own copy
        when the synchronized acknowledge arrives; reads meanwhile return the
        previous snapshot.
-     - top ``snapshot``
+     - top ``snapshot``, top ``reset_snapshot``; a counter that crosses a
+       32-bit boundary is not reached in a short run
    * - R4
      - ``hresetn`` or a register write before the core copies a commit gives
        the core defaults or a mix.
      - high
      - Hold registers, loaded when the commit starts and not cleared by
        ``hresetn``, are the crossing's data.
-     - top ``commit``
+     - top ``commit``, top ``reset_commit``
    * - R5
      - Tables at opposite ends of the two columns make them 190.4 um tall.
      - high
-     - Both tables at the south end of their columns, 162.4 um at ROWS = 4.
-     - floorplan check on the placed slice
+     - Both tables at the south end of their columns, 162.4 um at ROWS = 4
+       and 196.96 um at ROWS = 5.
+     - ``make check-floorplan`` on the placed slice (columns 196.96 um at
+       ROWS = 5)
    * - R6
      - A light periodic flow reads its counts of four intervals ago as current.
      - medium
      - Replaced by the freshness flags of the second review (C1).
-     - slice ``boundary``
+     - slice ``boundary``, slice ``rows``
    * - R7
      - A repeated depth sample gets two steps and another queue none.
      - medium
@@ -73,7 +77,8 @@ First review
      - medium
      - The sweep runs in the 64 cycles after the slice's reset ends, from a
        cleared counter; the sketch needs none because reset clears its flags.
-     - slice ``reset``, four-state reset simulation
+     - slice ``reset``, ``make reset-x`` (four-state, RTL) and
+       ``make reset-x-placed`` (placed netlists)
    * - R9
      - Rounding lengths up counts 66-byte packets 94% high.
      - medium
@@ -83,7 +88,8 @@ First review
      - A registered ``scan_en`` at the slice pin shifts its own enable away.
      - medium
      - ``clk``, ``scan_en``, ``test_mode`` and the chain ends are buffered only.
-     - scan shift simulation (not run yet)
+     - ``make scan-shift-slice`` and ``make scan-shift-top`` on the placed
+       netlists
    * - R11
      - Share 0 and a zero-unit packet drop, although the estimate is not above
        the share.
@@ -110,7 +116,8 @@ Second review
      - A freshness flag for each sketch word, cleared at each interval change;
        a clear word reads as zero and its first write zeroes the other lanes.
        The scrub is removed.
-     - slice ``boundary``
+     - slice ``boundary`` (a light flow in intervals 0, 4, 8 and 12 under eight
+       heavy flows: none of its 80 packets dropped), slice ``rows``
    * - C2
      - An interval of any length is allowed, so a line-rate flow saturates its
        counter and is under-dropped; serial samples need about 10,000 cycles.
@@ -125,7 +132,8 @@ Second review
      - high
      - The floor is the smaller of the fair share and the packet's own units,
        and the share keeps its eight fraction bits.
-     - slice ``share``, slice ``fairness``
+     - slice ``share``, slice ``fairness`` (at a fair share of 100, flows of
+       1,000 and 200 one-unit packets keep 102.4 and 98.6 units)
    * - C4
      - A core reset during an open commit hangs the crossing or applies the
        configuration from before the reset.
@@ -133,7 +141,7 @@ Second review
      - The ``hclk`` side withdraws open requests while it sees the core reset
        and reports them aborted; the core ignores a request until it has seen
        it at zero.
-     - top ``reset``
+     - top ``reset_commit`` (``rst_n`` in every cycle of a commit)
    * - C5
      - A packet that takes the old epoch in the last cycle of an interval is
        compared with the new interval's share.

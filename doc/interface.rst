@@ -268,12 +268,14 @@ the block decodes a 4 KiB window. Unlisted bits read as zero and ignore writes.
      - COMMIT
      - w
      -
-     - writing 1 to bit 0 starts a commit; reads as zero
+     - writing 1 to bit 0 starts a commit; a write with bit 0 clear starts
+       nothing; reads as zero
    * - 0x018
      - SNAPSHOT
      - w
      -
-     - writing 1 to bit 0 starts a snapshot; reads as zero
+     - writing 1 to bit 0 starts a snapshot; a write with bit 0 clear starts
+       nothing; reads as zero
    * - 0x01C
      - STATUS
      - r
@@ -341,7 +343,8 @@ These transfers get the two-cycle ERROR response (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high) and change nothing: an unmapped offset, a size
 other than 32 bits, a write to a read-only register, a commit while STATUS[0] is
 high, a snapshot while STATUS[1] is high, a command in the cycle right after an
-accepted command of its kind, and a commit or snapshot while STATUS[2] is high.
+accepted command of its kind (a write with bit 0 set), and a commit or snapshot
+while STATUS[2] is high.
 The decision is taken in the address phase, whatever the write data. A command
 whose data phase meets the start of a core reset is answered OKAY, is not
 started, and sets its aborted bit.

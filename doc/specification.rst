@@ -347,6 +347,9 @@ high.
   high in cycle t + 1; a sample taken then is a repeat and is discarded. A
   sweep closed by the next interval start processes every sample taken before
   that start.
+- A sweep that is still open at the next interval start takes its last sample
+  in cycle R - 18; ``depth_ready`` is low from cycle R - 17 until the new sweep
+  opens.
 
 Registers and crossings
 -----------------------
@@ -427,8 +430,14 @@ synchronized core reset releases (two ``hclk`` edges); other registers and the
 last snapshot are served throughout.
 
 ``hresetn`` is used directly as the synchronous reset of the ``hclk`` flip-flops,
-so the slave takes a transfer in the first cycle after it ends. While it is low,
-``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is taken.
+so the slave takes a transfer in the first cycle after it ends. From the first
+``hclk`` edge with ``hresetn`` low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+OKAY and no transfer is taken. An ERROR response that is in its first cycle when
+``hresetn`` is asserted is cut short by that edge.
+
+An acknowledge that reaches the ``hclk`` side after ``hresetn`` has withdrawn the
+snapshot request does not load the copy, which keeps its reset value of zero
+until the next snapshot.
 
 Both resets together clear both sides; the handshakes start from zero.
 
@@ -437,8 +446,8 @@ Scan and clock gates
 
 Every control flip-flop except synchronizer stages has a synchronous reset,
 because the kit's scan flip-flops have no reset pin. Data registers that are
-always loaded before they are read (the hold registers, the snapshot copies, the
-pipeline's data fields) have none. Flip-flops are swapped to scan flip-flops after
+always loaded before they are read (the hold registers, the core's frozen
+snapshot, the pipeline's data fields) have none. Flip-flops are swapped to scan flip-flops after
 the floorplan and stitched by location after the first global placement. Each
 slice has four chains and the top four of its own (three on ``clk``, one on
 ``hclk``); the slices' chains go straight to top ports. Chains never mix clocks
@@ -453,10 +462,12 @@ Floorplan
 The eight slices stand in one row along the south edge, pipe 0 at the west,
 10.368 um apart. Each slice's descriptor and decision pins face its own stretch
 of the south edge. Above the slice row runs a horizontal channel for the
-write-back and read-return buses. Above that, the top's logic takes the band
-under the AHB pins on the north edge, and the depth stream enters on the west
-edge. The keep-out is a square at the north-east corner of 6% of the outline,
-with a placement blockage, routing blockages on M1 to M7 and no power straps.
+write-back and read-return buses, and above that a band holds the top's logic
+under the AHB pins on the north edge. The depth stream enters on the west edge
+above the slice row. The keep-out is a square of 6% of the outline at the
+north-east corner, beside slice 7, with a placement blockage, routing blockages
+on M1 to M7, no rows and no power straps. The write-back therefore runs farthest
+to the slices beside the keep-out.
 
 Inside a slice the macros stand in two columns at the west and east edges, pin
 edges facing the centre (the west column mirrored). Row r's two macros sit side
@@ -488,21 +499,27 @@ The main sizes follow from the macros and the placed cells:
      - 62.208 um
      - slice die and a channel of 10.368 um, within the 12 um limit
    * - slice row
-     - 484.72 um
-     - eight slices and seven channels
-   * - top die
-     - 732.240 x 367.200 um
-     - width about twice the height (1.99), with the slice row, the bus channel
-       (21.6 um), the top's logic band and the keep-out above the slices
+     - 487.296 um
+     - eight slices and seven channels, from the west margin of 2.16 um
    * - keep-out
-     - 127.008 um square
-     - 6.00% of the outline, at the north-east corner
+     - 103.680 um square
+     - s = sqrt(0.06 W H) at the north-east corner, its west edge 4.32 um east of
+       slice 7, so W - s = 2.16 + 487.296 + 4.32 = 493.776 um
+   * - top die
+     - 597.888 x 300.240 um
+     - W about 2H with W - s = 493.776 um, so H = 493.776 / (2 - sqrt(0.12)),
+       rounded up to rows; 179,510 um2, keep-out 5.99%
+   * - logic band
+     - 58.86 um
+     - above the slice row (y = 10.8 um, 206.82 um tall) and the 21.6 um bus
+       channel
 
-These figures are from the placement at ROWS = 5 recorded with the runs. The
-slice row is centred in the die, so the keep-out stands over the logic band
-and not over slices 6 and 7, and no region holds the controller at the west
-end: the placer puts it above slices 2 to 4, where its paths to the bus
-channel are shortest. Placed timing meets the target either way.
+The alternative, a keep-out over a band above the whole slice row, solves
+H - s = 239.22 um and gives a die of 734.832 x 367.200 um, half as large again,
+so it was not taken. The top's logic is not held in a region: the placer puts
+the controller above slices 3 and 4, where its paths to the bus channel are
+shortest. These figures are from the placements at ROWS = 5 recorded with the
+runs.
 
 Power and clock
 ---------------
