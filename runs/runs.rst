@@ -1,0 +1,94 @@
+Runs
+====
+
+One line per run that reached a stage. Slack is at SS with 5% OCV and 3% setup
+uncertainty, ideal clocks before the clock tree, and placement parasitics. The
+register files have a typical view only, so every figure through them is an
+estimate. The commit is the one whose RTL and scripts made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - commit
+   * - rows4-synth
+     - afd_slice
+     - synthesis, ROWS = 4
+     - estimate only
+     - 
+     - 
+     - 
+     - 
+     - 9,344 cells
+     - cfeebca
+   * - rows4-place
+     - afd_slice
+     - detailed placement, ROWS = 4
+     - +57.6
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 11,733 instances
+     - cfeebca
+   * - slice-synth
+     - afd_slice
+     - synthesis
+     - +43 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 4,859 um2, 10,952 cells
+     - f349ebe
+   * - top-synth
+     - afd_top
+     - synthesis, slices as black boxes
+     - +31 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2,873 um2, 17,729 cells
+     - f349ebe
+   * - slice-place
+     - afd_slice
+     - detailed placement
+     - +30.1
+     - 0
+     - -4.9
+     - 0
+     - not routed
+     - 5,274 um2 (52.89%), 13,807 instances
+     - f349ebe
+   * - top-place
+     - afd_top
+     - detailed placement, slices as abstracts
+     - -12.6
+     - -19.1
+     - -0.2
+     - 3 edges
+     - not routed
+     - 89,684 um2 (34%), 33,858 instances
+     - f349ebe
+   * - top-place-compact
+     - afd_top
+     - detailed placement, keep-out beside slice 7
+     - +22.5
+     - 0
+     - -4.9
+     - 0
+     - not routed
+     - 179,510 um2 die, 50.93%, 25,861 instances
+     - 8b57731
+
+Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
+(placement of both levels), ``bench.rst`` (testbenches and mutants).
