@@ -82,8 +82,9 @@ cut that row's VSS rail and the power-grid check stopped (PSM-0069); rows now
 stop 1.08 um short of the keep-out.
 
 A channel of 4.32 um between slices would shrink the die by another 16%
-(546.480 x 274.320 um, +28.4 ps). We kept 10.368 um, which leaves room for the
-top's repeaters on the buses to slices 6 and 7.
+(546.480 x 274.320 um, +28.4 ps, hold -9.2 ps, no overflow), with the band
+above the slices down to 32.9 um. We kept the planned 10.368 um until routing
+shows how much of the channels the top's nets need.
 
 The first pass of the slice's global placement left 14 overflowed edges, and the
 second none. SLVT is 2.8% of the placed slice and 3.7% of the placed top
