@@ -57,6 +57,10 @@ module afd_slice_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int ERROR_LIMIT = 200;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam logic [5:0] WORD_QUEUE = 6'd40;    // fair word 1 in the word checks
+  localparam logic [5:0] LANE_QUEUE = 6'd41;    // fair word 32 in the word checks
+  localparam logic [13:0] FULL_LEN = 14'd16383;
+  localparam logic [13:0] UNIT_LEN = 14'd64;
 
   // CLOCK
   logic clk = 1'b0;
@@ -295,10 +299,12 @@ module afd_slice_tb;
     endfunction
 
     function string describe(input expect_t e);
-      return $sformatf({"descriptor of cycle %0d sig 0x%016h queue %0d len %0d units %0d estimate %0d",
-                        " fair 0x%04h fraction %0d enable %0d draw 0x%04h"},
-                       e.issued, e.sig, e.queue, e.len, e.detail.units, e.detail.estimate, e.detail.fair,
-                       e.detail.fraction, e.detail.enable, e.detail.draw);
+      string packet;
+      string outcome;
+      packet = $sformatf("descriptor of cycle %0d sig 0x%016h queue %0d len %0d", e.issued, e.sig, e.queue, e.len);
+      outcome = $sformatf(" units %0d estimate %0d fair 0x%04h fraction %0d enable %0d draw 0x%04h", e.detail.units,
+                          e.detail.estimate, e.detail.fair, e.detail.fraction, e.detail.enable, e.detail.draw);
+      return {packet, outcome};
     endfunction
 
     function bit ready_at(input longint at);
@@ -338,16 +344,19 @@ module afd_slice_tb;
       logic [44:0] seen_state;
       logic [44:0] want_state;
       logic ready_want;
+      string context_text;
       e = expected[cycle % RING];
       expected[cycle % RING] = blank;
       if (cycle < checks_from) return;
 
       seen = {pins.dec_valid, pins.dec_drop, pins.dec_tag, pins.ctl_drop};
       want = e.decision ? {1'b1, e.drop, e.tag, e.drop} : 13'd0;
+      context_text = "";
+      if (e.decision) context_text = {" (", describe(e), ")"};
       if (seen !== want)
         fail($sformatf("decision expected valid %0d drop %0d tag 0x%03h ctl_drop %0d, seen valid %b drop %b tag 0x%03h ctl_drop %b%s",
                        want[12], want[11], want[10:1], want[0], pins.dec_valid, pins.dec_drop, pins.dec_tag,
-                       pins.ctl_drop, e.decision ? {" (", describe(e), ")"} : ""));
+                       pins.ctl_drop, context_text));
 
       seen_state = {pins.ctl_state_valid, pins.ctl_state_data};
       want_state = e.state ? {1'b1, e.data} : 45'd0;
@@ -725,8 +734,9 @@ module afd_slice_tb;
     bench.rst_n = 1'b1;
   endtask
 
+  // The bench learns the end of a reset only in the first cycle after it.
   task automatic wait_ready();
-    while (bench.cycle < bench.ready_from) tick();
+    while (bench.in_reset || bench.cycle < bench.ready_from) tick();
   endtask
 
   task automatic drain();
@@ -1312,6 +1322,25 @@ module afd_slice_tb;
       end
       bench.sharp = 1'b0;
     end
+
+    // Resets of two cycles, the shortest slice reset that the specification
+    // promises, each after a state read and a descriptor in every cycle.
+    // Returns still in flight must leave ctl_state_data at zero.
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 20; c++) begin
+        bench.send(bench.pick_flow());
+        bench.read_table(6'(bench.random.below(64)));
+        if (bench.random.chance(30)) bench.write_random(64, 20, 300);
+        tick();
+      end
+      reset_slice(2, 3'(bench.random.below(8)));
+      wait_ready();
+      for (int c = 0; c < 40; c++) begin
+        bench.send(bench.pick_flow());
+        if (bench.random.chance(50)) bench.read_table(6'(bench.random.below(64)));
+        tick();
+      end
+    end
   endtask
 
   // Each row's own count, made the estimate by flows that share a filler flow's
@@ -1397,6 +1426,175 @@ module afd_slice_tb;
       end
     end
     bench.sharp = 1'b0;
+
+    bench.write_fair(WORD_QUEUE, 16'd1);
+    tick();
+    bench.write_fair(LANE_QUEUE, 16'd32);
+    tick();
+    test_words(0);
+    test_words(1);
+    test_hash_pairs();
+  endtask
+
+  // WORD CHECKS
+  // Fair word 1 puts the share at 256 units at every fraction, so a packet of
+  // one unit with an estimate of 1 is never dropped, and one with an estimate
+  // above 256 is dropped unless its draw is below 256. A fault that moves a
+  // count between those two therefore shows in nearly every draw.
+
+  // The model must put the estimate where the check needs it, or the check
+  // would pass on a faulty slice too.
+  task automatic send_unit(input logic [63:0] sig, input logic [5:0] queue, input int low, input int high,
+                           input string purpose);
+    decision_t outlook;
+    outlook = bench.model.peek(sig, queue, UNIT_LEN, bench.epoch, bench.fraction, bench.drop_enable);
+    if (int'(outlook.estimate) < low || int'(outlook.estimate) > high)
+      bench.fail($sformatf("%s: the model puts the estimate at %0d, outside %0d to %0d", purpose,
+                           outlook.estimate, low, high));
+    bench.send_descriptor(sig, queue, UNIT_LEN, -1);
+    tick();
+  endtask
+
+  // Word of a row that takes lane pair k, with k / 12 as its macro bit.
+  function automatic int pair_word(input int row, input int k);
+    return 2 * ((k % 12 + 12 * row) % 48) + k / 12;
+  endfunction
+
+  // Every sketch word whose index bit 9 equals half, in every row. A heavy
+  // packet writes one lane of each word in every row. Four intervals later,
+  // when that lane's epoch is current again, a one-unit packet reads it in one
+  // row while its other rows share a heavy carrier's lanes in the other half,
+  // so that the row under test sets the estimate. On the way it checks that
+  // a set flag keeps a count, that the first write of a word clears every
+  // other lane (each macro and each pair of lanes), and that packets in the
+  // last two cycles of an interval never set a flag for the next one.
+  // The first write of a word carries only its own units, so the stored
+  // counts are 255 units in one half and 256 in the other, to set every bit
+  // that such a write can carry into another lane.
+  task automatic test_words(input int half);
+    logic [ROWS-1:0][9:0] home [128];
+    logic [ROWS-1:0][9:0] carrier_at [ROWS];
+    logic [ROWS-1:0][9:0] target;
+    logic [63:0] stored [128];
+    logic [63:0] carrier [ROWS];
+    logic [63:0] edge_flow [2];
+    logic [1:0] pair_own [12];
+    logic [1:0] pair_other [12];
+    logic [13:0] stored_len;
+    int pairs;
+
+    pairs = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a != b) begin
+          pair_own[pairs] = 2'(a);
+          pair_other[pairs] = 2'(b);
+          pairs++;
+        end
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      for (int r = 0; r < ROWS; r++) home[i][r] = {1'(half), 7'(i), 2'(bench.random.below(4))};
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int k = 0; k < 24; k++) home[pair_word(r, k)][r][1:0] = pair_own[k % 12];
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int s = 0; s < ROWS; s++) carrier_at[r][s] = {1'(half == 0), 9'(bench.random.below(512))};
+      carrier[r] = bench.signature_at(carrier_at[r]);
+    end
+    for (int i = 0; i < 128; i++) stored[i] = bench.signature_at(home[i]);
+    for (int c = 0; c < 2; c++) begin
+      target = home[126 + c];
+      for (int r = 0; r < ROWS; r++) target[r][1:0] = target[r][1:0] ^ 2'(1 + bench.random.below(3));
+      edge_flow[c] = bench.signature_at(target);
+    end
+
+    // first interval: carriers, then the stored counts
+    if (!bench.epoch_settled()) ticks(MIN_EPOCH_GAP);
+    bench.next_epoch();
+    for (int r = 0; r < ROWS; r++) begin
+      bench.send_descriptor(carrier[r], WORD_QUEUE, FULL_LEN, -1);
+      tick();
+    end
+    stored_len = (half == 0) ? 14'd16320 : FULL_LEN;
+    for (int i = 0; i < 128; i++) begin
+      bench.send_descriptor(stored[i], WORD_QUEUE, stored_len, -1);
+      tick();
+    end
+    // The floor of the share at a packet's own units hides a small rise of a
+    // first count in many draws, so each lane takes four sharpened packets.
+    bench.sharp = 1'b1;
+    bench.sharp_up = 1'b1;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int k = 0; k < 24; k++) begin
+        logic [63:0] beside;
+        target = carrier_at[r];
+        target[r] = home[pair_word(r, k)][r];
+        target[r][1:0] = pair_other[k % 12];
+        beside = bench.signature_at(target);
+        for (int n = 1; n <= 4; n++) send_unit(beside, LANE_QUEUE, n, n, "lane beside the first write of its word");
+      end
+    end
+    bench.sharp = 1'b0;
+    bench.sharp_up = 1'b0;
+    for (int i = 0; i < 128; i++) send_unit(stored[i], WORD_QUEUE, 256, 16383, "count of a word with its flag set");
+
+    // packets in the last two cycles of four intervals in a row, on other lanes
+    for (int boundary = 0; boundary < 4; boundary++) begin
+      if (boundary > 0) begin
+        bench.next_epoch();
+        ticks(MIN_EPOCH_GAP - 2);
+      end
+      for (int c = 0; c < 2; c++) begin
+        bench.send_descriptor(edge_flow[c], WORD_QUEUE, UNIT_LEN, -1);
+        tick();
+      end
+    end
+
+    // fifth interval, with the first one's epoch: every stored lane reads as zero
+    bench.next_epoch();
+    for (int r = 0; r < ROWS; r++) begin
+      bench.send_descriptor(carrier[r], WORD_QUEUE, FULL_LEN, -1);
+      tick();
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < 128; i++) begin
+        target = carrier_at[r];
+        target[r] = home[i][r];
+        send_unit(bench.signature_at(target), WORD_QUEUE, 1, 1, "stored lane of a word with its flag clear");
+      end
+    end
+  endtask
+
+  // Pairs of flows with equal indices in every row. Every signature bit
+  // differs within at least two pairs, so a hash bit that follows a changed
+  // mask splits a pair, and its second flow loses the first one's count.
+  task automatic test_hash_pairs();
+    logic [63:0] first [64];
+    logic [63:0] second [64];
+    logic [63:0] once;
+    logic [63:0] twice;
+    int pairs;
+    once = '0;
+    twice = '0;
+    pairs = 0;
+    while (twice != '1 && pairs < 64) begin
+      first[pairs] = bench.random.next64();
+      second[pairs] = bench.signature_at(indices_of(first[pairs]));
+      twice = twice | (once & (first[pairs] ^ second[pairs]));
+      once = once | (first[pairs] ^ second[pairs]);
+      pairs++;
+    end
+    if (twice != '1) bench.fail($sformatf("hash pairs leave signature bits 0x%016h unchanged", ~twice));
+
+    if (!bench.epoch_settled()) ticks(MIN_EPOCH_GAP);
+    bench.next_epoch();
+    for (int p = 0; p < pairs; p++) begin
+      bench.send_descriptor(first[p], WORD_QUEUE, FULL_LEN, -1);
+      tick();
+    end
+    for (int p = 0; p < pairs; p++) send_unit(second[p], WORD_QUEUE, 256, 16383, "flow with every index of a heavy flow");
   endtask
 
   initial begin
