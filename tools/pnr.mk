@@ -13,7 +13,9 @@ SLICE_PLACED_DEF := $(SLICE_PNR)/place/afd_slice.def
 SLICE_PLACED_NETLIST := $(SLICE_PNR)/place/afd_slice.v
 SLICE_GLOBAL_NETLIST := $(SLICE_PNR)/global/afd_slice.v
 TOP_PLACED_DEF := $(TOP_PNR)/place/afd_top.def
-SLICE_VIEWS := $(SLICE_PNR)/abstract
+SLICE_ROUTED_DEF := $(SLICE_PNR)/final/afd_slice.def
+TOP_ROUTED_DEF := $(TOP_PNR)/final/afd_top.def
+SLICE_VIEWS := $(SLICE_PNR)/views
 SLICE_LEF := $(SLICE_VIEWS)/afd_slice.lef
 SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/afd_slice_$(corner).lib)
 
@@ -43,30 +45,38 @@ $(eval $(call pnr_stage,afd_slice,pdn,pdn,$(SLICE_PNR)/floorplan/afd_slice.odb $
 $(eval $(call pnr_stage,afd_slice,global,global_place,$(SLICE_PNR)/pdn/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
 $(eval $(call pnr_stage,afd_slice,place,place,$(SLICE_PNR)/global/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
 
-# Views of the placed slice, one corner a session, from the mode constraints
+$(eval $(call pnr_stage,afd_slice,cts,cts,$(SLICE_PNR)/place/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
+$(eval $(call pnr_stage,afd_slice,route,route,$(SLICE_PNR)/cts/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
+$(eval $(call pnr_stage,afd_slice,final,final,$(SLICE_PNR)/route/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
+
+# Views of the routed slice, one corner a session, from the mode constraints
 # alone, so that no driving cell enters the arcs.
-$(SLICE_VIEWS)/inputs.sha256: $(SLICE_PNR)/place/afd_slice.odb $(SLICE_SDC_FUNC) flow/afd_slice/setup.tcl flow/afd_slice/abstract.tcl $(PNR_FILES) FORCE
-	@$(call stamp,$@,$(SLICE_PNR)/place/afd_slice.odb $(SLICE_SDC_FUNC) flow/afd_slice/setup.tcl flow/afd_slice/abstract.tcl $(PNR_FILES),$(PNR_SETTINGS) $(SLICE_PNR_ENV))
+$(SLICE_VIEWS)/inputs.sha256: $(SLICE_PNR)/final/afd_slice.odb $(SLICE_SDC_FUNC) flow/afd_slice/views.tcl $(PNR_FILES) FORCE
+	@$(call stamp,$@,$(SLICE_PNR)/final/afd_slice.odb $(SLICE_PNR)/final/afd_slice.spef $(SLICE_SDC_FUNC) flow/afd_slice/views.tcl $(PNR_FILES),$(PNR_SETTINGS) $(SLICE_PNR_ENV))
 
 $(SLICE_LEF) $(SLICE_VIEW_LIBS) &: $(SLICE_VIEWS)/inputs.sha256
 	@for corner in SS TT FF; do \
-		$(call pnr_run,afd_slice,abstract,abstract,$(SLICE_PNR_ENV) CORNER=$$corner VIEW_SDC=$(SLICE_SDC_FUNC)) || exit 1; \
-		cp $(SLICE_VIEWS)/abstract.log $(SLICE_VIEWS)/abstract_$$corner.log; \
+		$(call pnr_run,afd_slice,views,views,$(SLICE_PNR_ENV) CORNER=$$corner VIEW_SDC=$(SLICE_SDC_FUNC)) || exit 1; \
+		cp $(SLICE_VIEWS)/views.log $(SLICE_VIEWS)/views_$$corner.log; \
 	done
 
 # TOP LAYOUT
 TOP_PNR_ENV := RESULTS=$(TOP_PNR) NETLIST=$(TOP_NETLIST) CORNER=SS \
 	SDC="$(TOP_SDC_FUNC) $(TOP_SDC_DRIVE)" DONT_USE_CELLS="$(DONT_USE)" \
-	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_VIEWS)/afd_slice_SS.lib
-TOP_PNR_VIEWS := $(SLICE_LEF) $(SLICE_VIEWS)/afd_slice_SS.lib
+	SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_VIEWS)/afd_slice_SS.lib SLICE_LIBS=$(SLICE_VIEWS)/afd_slice_%c.lib
+TOP_PNR_VIEWS := $(SLICE_LEF) $(SLICE_VIEW_LIBS)
 
 $(eval $(call pnr_stage,afd_top,floorplan,floorplan,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 $(eval $(call pnr_stage,afd_top,pdn,pdn,$(TOP_PNR)/floorplan/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 $(eval $(call pnr_stage,afd_top,global,global_place,$(TOP_PNR)/pdn/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 $(eval $(call pnr_stage,afd_top,place,place,$(TOP_PNR)/global/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
+$(eval $(call pnr_stage,afd_top,cts,cts,$(TOP_PNR)/place/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
+$(eval $(call pnr_stage,afd_top,route,route,$(TOP_PNR)/cts/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
+$(eval $(call pnr_stage,afd_top,final,final,$(TOP_PNR)/route/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 
 # TARGETS
-.PHONY: place-slice-global place-slice slice-views place-top place check-floorplan check-floorplan-bad check-flow-bad pictures
+.PHONY: place-slice-global place-slice slice-views place-top place route-slice route-top route \
+	check-floorplan check-floorplan-bad check-flow-bad pictures
 
 # Through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.
@@ -79,6 +89,12 @@ slice-views: $(SLICE_LEF) $(SLICE_VIEW_LIBS)
 place-top: $(TOP_PLACED_DEF)
 
 place: place-slice place-top
+
+route-slice: $(SLICE_ROUTED_DEF)
+
+route-top: $(TOP_ROUTED_DEF)
+
+route: route-slice route-top
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS := $(KIT_LEFS)
@@ -109,15 +125,21 @@ check-floorplan-bad: $(CHECK_BAD_DEF)
 
 # LAYOUT PICTURES
 picture = env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE=$(2) \
-	PICTURE_RESOLUTION=$(4) PICTURE_LAYERS="$(5)" PICTURE_DENSITY=$(6) $(PICTURE_TOOL) -exit scripts/layout_picture.tcl > $(BUILD)/$(notdir $(2:.png=.log)) 2>&1
+	PICTURE_RESOLUTION=$(4) PICTURE_LAYERS="$(5)" PICTURE_DENSITY=$(6) PICTURE_ROUTING=$(or $(7),false) $(PICTURE_TOOL) -exit scripts/layout_picture.tcl > $(BUILD)/$(notdir $(2:.png=.log)) 2>&1
 
-pictures: runs/afd_slice_place.png runs/afd_top_place.png
+pictures: runs/afd_slice_place.png runs/afd_top_place.png runs/afd_slice_route.png runs/afd_top_route.png
 
 runs/afd_slice_place.png: $(SLICE_PLACED_DEF) scripts/layout_picture.tcl
 	@$(call picture,$<,$@,,0.18,M6,false)
 
 runs/afd_top_place.png: $(TOP_PLACED_DEF) scripts/layout_picture.tcl
 	@$(call picture,$<,$@,$(SLICE_LEF),0.6,M7,true)
+
+runs/afd_slice_route.png: $(SLICE_ROUTED_DEF) scripts/layout_picture.tcl
+	@$(call picture,$<,$@,,0.25,M3 M4 M5 M6,false,true)
+
+runs/afd_top_route.png: $(TOP_ROUTED_DEF) scripts/layout_picture.tcl
+	@$(call picture,$<,$@,$(SLICE_LEF),0.6,M2 M3 M4 M5 M6 M7,false,true)
 
 # FLOW CHECKS ON BAD INPUTS
 # Global placement of the slice must stop on each of these faults: an endpoint
