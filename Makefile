@@ -61,6 +61,26 @@ SLICE_GDS ?= $(BUILD)/afd_slice/final/afd_slice.gds
 TOP_GDS ?= $(BUILD)/afd_top/final/afd_top.gds
 SLICE_LIBERTY ?=
 
+# GDS
+# The kit's cell layouts are merged into each level's routed DEF, and the
+# slice's GDS into the top's. The register files have no layout of their own.
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge_gds = klayout -zz -rd layout_def=$(1) -rd lefs="$(KIT_LEFS) $(3)" -rd cells="$(KIT_GDS) $(4)" \
+	-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fakeregfile_.*' -rd out=$(2) \
+	-r scripts/merge_gds.py > $(2:.gds=_gds.log) 2>&1 || { tail -5 $(2:.gds=_gds.log); exit 1; }
+
+.PHONY: gds
+
+gds: $(SLICE_GDS) $(TOP_GDS)
+
+$(SLICE_GDS): $(SLICE_ROUTED_DEF) scripts/merge_gds.py
+	@echo "GDS of afd_slice, log in $(@:.gds=_gds.log)"
+	@$(call merge_gds,$<,$@,,)
+
+$(TOP_GDS): $(TOP_ROUTED_DEF) $(SLICE_GDS) $(SLICE_LEF) scripts/merge_gds.py
+	@echo "GDS of afd_top, log in $(@:.gds=_gds.log)"
+	@$(call merge_gds,$<,$@,$(SLICE_LEF),$(SLICE_GDS))
+
 # STAMPS
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the content of the
 # inputs or the settings change, so that a stage never reruns on dates alone.
@@ -189,7 +209,7 @@ ci:
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
 
 # Every level to GDS, the slice first, then the whole sign-off of each.
-signoff: $(SLICE_GDS) $(TOP_GDS)
+signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
 	signoff run $(SIGNOFF_DIR)/afd_slice.toml
 	signoff run $(SIGNOFF_DIR)/afd_top.toml
 

@@ -76,11 +76,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # MACRO COLUMNS
 # Pins of the register files are all on the macro's west edge, so the west
 # column is mirrored to face the centre. Heights snap up to the M4 pitch.
+# The east column stands 0.016 um past a multiple of the M5 pitch, the mirror
+# image of the west column's place on the M5 tracks. On the pitch itself a
+# track runs down the middle of its pins, and the router left about 1,500
+# spacing markers there.
 proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 set west_x $margin_x
-set east_x [expr {floor(($margin_x + $core_width - $macro_width) / 0.048) * 0.048}]
+set east_x [expr {floor(($margin_x + $core_width - $macro_width - 0.016) / 0.048) * 0.048 + 0.016}]
 set y $margin_y
 place_macro -macro_name [$fair_table getName] -location [list $west_x $y] -orientation MY -exact
 place_macro -macro_name [$state_table getName] -location [list $east_x $y] -orientation R0 -exact

@@ -1,0 +1,29 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+open_stage afd_top cts {SS FF} [list $::env(SLICE_LEF)] [list $::env(SLICE_LIBS)]
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(RESULTS)/route
+file mkdir $reports
+
+# GLOBAL ROUTE
+# A route with overflow stops the stage here.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+judge_global_route $reports 0.02
+write_db $reports/afd_top_global.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+save_stage route
