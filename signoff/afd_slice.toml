@@ -73,6 +73,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate or test multiplexer, and the port is kept so that every partition has the same test interface"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,9 +17,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "afd_slice"
-lef = "build/afd_slice/abstract/afd_slice.lef"
+lef = "build/afd_slice/views/afd_slice.lef"
 gds = "build/afd_slice/final/afd_slice.gds"
-lib = { slow = "build/afd_slice/abstract/afd_slice_SS.lib", typical = "build/afd_slice/abstract/afd_slice_TT.lib", fast = "build/afd_slice/abstract/afd_slice_FF.lib" }
+lib = { slow = "build/afd_slice/views/afd_slice_SS.lib", typical = "build/afd_slice/views/afd_slice_TT.lib", fast = "build/afd_slice/views/afd_slice_FF.lib" }
 
 # MODES
 [[mode]]
