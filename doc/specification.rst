@@ -530,9 +530,28 @@ supply pins; the top's M7 straps cross the slices and join their M6. Static IR
 drop is shared as 2.0% in the slice and 1.0% at the top, at 2.5 mW per
 ``fakeregfile_128x64`` and 1.5 mW per ``fakeregfile_64x64``.
 
-The slice's clock tree is built inside it, to a target insertion delay that the
-top matches at its own registers. The top's tree runs from the north pin down to
-the channel and along it to each slice's clock pin.
+The slice's clock tree is built inside it to a mean insertion delay of at most
+190 ps at SS, with every register within 30 ps of that mean. The register files
+are clocked from buffers of their own off the register tree, about 35 ps after
+the registers, which eases their input hold. The top's tree runs from the north
+pin down to the channel and along it to each slice's clock pin, and is balanced
+so that a slice's registers (its clock pin plus the slice's insertion delay) and
+the top's own registers see the same arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice clock tree
+     - SS
+     - TT
+     - FF
+   * - mean insertion delay (ps)
+     - 169
+     - 128
+     - 105
+
+The register skew in the slice is 13.7 ps and the skew of its port registers
+7.9 ps (slice sign-off run recorded with the runs).
 
 Port budgets
 ------------

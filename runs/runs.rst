@@ -89,6 +89,27 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - not routed
      - 179,510 um2 die, 50.93%, 25,861 instances
      - 8b57731
+   * - slice-signoff-2
+     - afd_slice
+     - routed, sign-off run (SS, TT, FF)
+     - +58.2
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 53.9%
+     - f2607e7
+   * - top-route
+     - afd_top
+     - routed, router's estimate
+     - +68.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1,538 hold buffers added
+     - f2607e7
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
-(placement of both levels), ``bench.rst`` (testbenches and mutants).
+(placement of both levels), ``bench.rst`` (testbenches and mutants),
+``route.rst`` (clock trees, routing and the slice's sign-off runs).
