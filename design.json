@@ -62,7 +62,9 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=reset_commit",
-      "+test=reset_snapshot"
+      "+test=reset_snapshot",
+      "+test=sketch",
+      "+test=controller"
     ]
   },
   "spec": "doc/specification.rst",

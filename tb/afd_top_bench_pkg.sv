@@ -1,5 +1,6 @@
 package afd_top_bench_pkg;
 
+  import afd_pkg::ROWS;
   import afd_model_pkg::*;
   import afd_bench_pkg::*;
 
@@ -86,6 +87,64 @@ package afd_top_bench_pkg;
     logic [8:0] queue;
     logic [19:0] depth;
   } sample_t;
+
+  // A probe takes the length that puts its decision right at the drop edge:
+  // EDGE_BELOW keeps it one estimate unit short of a drop, EDGE_AT drops with
+  // one unit to spare.
+  localparam int EDGE_NONE = 0;
+  localparam int EDGE_BELOW = 1;
+  localparam int EDGE_AT = 2;
+
+  typedef struct {
+    bit valid;
+    logic [63:0] sig;
+    logic [5:0] queue;
+    int units;
+    int edge_mode;
+  } directed_t;
+
+  function automatic logic [13:0] length_for(input int units, input logic [5:0] random_bits);
+    if (units <= 0) return 14'd0;
+    return 14'(64 * units - int'(random_bits));
+  endfunction
+
+  // Units for a directed packet, from the random word that the slice model
+  // will hand it.
+  function automatic int directed_units(input slice_model slice, input directed_t item, input bit edge_ok,
+                                        input logic [1:0] epoch, input logic [7:0] fraction, input logic enable,
+                                        output bit placed);
+    decision_t start;
+    int estimate;
+    placed = 1'b0;
+    if (item.edge_mode == EDGE_NONE || !edge_ok) return item.units;
+    start = slice.peek(item.sig, item.queue, 14'd0, epoch, fraction, enable);
+    estimate = int'(start.estimate);
+    for (int u = 0; u < 256; u++) begin
+      int low;
+      int high;
+      if (placed) break;
+      low = (item.edge_mode == EDGE_BELOW) ? estimate + u : estimate + u - 1;
+      high = low + 1;
+      if (low < 0 || high > int'(COUNT_LIMIT)) continue;
+      if (!drop_rule(enable, start.fair, fraction, 9'(u), 14'(low), start.draw)
+          && drop_rule(enable, start.fair, fraction, 9'(u), 14'(high), start.draw)) begin
+        placed = 1'b1;
+        return u;
+      end
+    end
+    return item.units;
+  endfunction
+
+  function automatic directed_t directed_packet(input logic [63:0] sig, input logic [5:0] queue, input int units,
+                                                input int edge_mode);
+    directed_t item;
+    item.valid = 1'b1;
+    item.sig = sig;
+    item.queue = queue;
+    item.units = units;
+    item.edge_mode = edge_mode;
+    return item;
+  endfunction
 
   typedef struct {
     bit select;
@@ -231,6 +290,7 @@ package afd_top_bench_pkg;
     longint largest_latency;
     longint samples_taken;
     longint steps_taken;
+    int sweeps_completed;
 
     // CORE STIMULUS
     int traffic_percent;
@@ -249,6 +309,12 @@ package afd_top_bench_pkg;
     longint stall_from;
     longint stall_to;
     sample_t depth_list [$];
+    directed_t directed [PIPES][$];
+    bit hash_cover [PIPES][ROWS][64];
+    int probes_total;
+    int probes_placed;
+    int depth_spread;
+    logic [19:0] depth_center [8];
     bit depth_taken;
     bit ready_before;
     int focus_pipe;
@@ -342,6 +408,7 @@ package afd_top_bench_pkg;
       largest_latency = 0;
       samples_taken = 0;
       steps_taken = 0;
+      sweeps_completed = 0;
       traffic_percent = 0;
       flow_count = 0;
       depth_on = 1'b0;
@@ -354,6 +421,10 @@ package afd_top_bench_pkg;
       stall_to = -1;
       depth_taken = 1'b0;
       ready_before = 1'b0;
+      probes_total = 0;
+      probes_placed = 0;
+      depth_spread = 0;
+      for (int k = 0; k < 8; k++) depth_center[k] = '0;
       focus_pipe = -1;
       focus_flow = 0;
       lead_queue = -1;
@@ -593,7 +664,10 @@ package afd_top_bench_pkg;
       steps_taken++;
       writes.push_back('{cycle + FAIR_DELAY, int'(queue[8:6]), queue[5:0], controller.fair_of(queue),
                          controller.state[queue]});
-      if (controller.distinct == ALL_QUEUES) ready_until = cycle + 1;
+      if (controller.distinct == ALL_QUEUES) begin
+        ready_until = cycle + 1;
+        sweeps_completed++;
+      end
     endfunction
 
     function void check_core();
@@ -666,9 +740,29 @@ package afd_top_bench_pkg;
     endfunction
 
     function void drive_core();
+      bit edge_ok;
+      logic [7:0] fraction;
+      edge_ok = released && desc_started && cycle >= ready_from && cycle < next_r - EPOCH_LEAD - 1;
+      fraction = edge_ok ? fraction_now() : 8'd0;
       for (int p = 0; p < PIPES; p++) begin
         int f;
         bit send;
+        if (directed[p].size() > 0) begin
+          directed_t item;
+          bit placed;
+          int units;
+          item = directed[p].pop_front();
+          units = directed_units(slices[p], item, edge_ok, desc_epoch, fraction, desc_enable, placed);
+          if (item.valid && item.edge_mode != EDGE_NONE) probes_total++;
+          if (placed) probes_placed++;
+          o_desc_valid[p] = item.valid;
+          o_desc_sig[p] = item.sig;
+          o_desc_queue[p] = item.queue;
+          o_desc_len[p] = length_for(units, slices[p].random_state[5:0]);
+          o_desc_tag[p] = next_tag[p];
+          if (item.valid) next_tag[p] = next_tag[p] + 10'd1;
+          continue;
+        end
         send = flow_count > 0 && traffic_percent > 0 && random.chance(32'(traffic_percent));
         if (focus_pipe == p) send = 1'b1;
         o_desc_valid[p] = send;
@@ -721,9 +815,10 @@ package afd_top_bench_pkg;
       end
       for (int q = missing; q < ALL_QUEUES; q++) begin
         sample_t s;
-        if (order[q] == 9'(held_queue)) continue;
+        if (held_queue >= 0 && order[q] == 9'(held_queue)) continue;
         s.queue = order[q];
         s.depth = 20'(random.range(depth_low, depth_high));
+        if (depth_spread > 0) s.depth = depth_center[s.queue[2:0]] + 20'(random.range(-depth_spread, depth_spread));
         depth_list.push_back(s);
         if (repeat_percent > 0 && random.chance(32'(repeat_percent))) begin
           s.queue = order[random.range(missing, q)];
@@ -1187,13 +1282,86 @@ package afd_top_bench_pkg;
     endfunction
 
     // ==================================================================
+    // DIRECTED SKETCH CASES
+    // ==================================================================
+
+    // Flow b meets flow a in one row only and flow c in all the others, and c is
+    // the heavier. The estimate of b is then a's count, and a wrong index bit in
+    // any row that tells b from its partner there leaves b with its own count.
+    function void hash_case(input int p, input int row, input logic [5:0] queue);
+      logic [63:0] a;
+      logic [63:0] b;
+      logic [63:0] c;
+      logic [ROWS-1:0][9:0] index_a;
+      logic [ROWS-1:0][9:0] index_b;
+      logic [ROWS-1:0][9:0] index_c;
+      bit solved_b;
+      bit solved_c;
+      a = random.next64();
+      index_a = indices_of(a);
+      for (int r = 0; r < ROWS; r++) index_b[r] = (r == row) ? index_a[r] : 10'(random.next());
+      b = signature_for(index_b, random.next64(), solved_b);
+      for (int r = 0; r < ROWS; r++) index_c[r] = (r == row) ? 10'(random.next()) : index_b[r];
+      c = signature_for(index_c, random.next64(), solved_c);
+      if (!solved_b || !solved_c) fail("bench: no signature solves a collision case");
+      for (int j = 0; j < 64; j++) begin
+        if (a[j] != b[j]) hash_cover[p][row][j] = 1'b1;
+        for (int r = 0; r < ROWS; r++) begin
+          if (r != row && b[j] != c[j]) hash_cover[p][r][j] = 1'b1;
+        end
+      end
+      for (int i = 0; i < 6; i++) directed[p].push_back(directed_packet(a, queue, 250, EDGE_NONE));
+      for (int i = 0; i < 12; i++) directed[p].push_back(directed_packet(c, queue, 250, EDGE_NONE));
+      for (int i = 0; i < 2; i++) directed[p].push_back(directed_packet(b, queue, 1, EDGE_AT));
+    endfunction
+
+    // Flow h[r] meets the probe flow in row r only, so the probe's row counts
+    // are set one by one, close together, with the smallest in a random row.
+    function void minimum_case(input int p, input logic [5:0] queue);
+      logic [63:0] probe;
+      logic [ROWS-1:0][9:0] index_probe;
+      int smallest;
+      int base;
+      bit unsolved;
+      probe = random.next64();
+      index_probe = indices_of(probe);
+      smallest = int'(random.below(ROWS));
+      base = random.range(1, 100);
+      unsolved = 1'b0;
+      for (int row = 0; row < ROWS; row++) begin
+        logic [ROWS-1:0][9:0] index_heavy;
+        logic [63:0] heavy;
+        bit solved;
+        int target;
+        for (int r = 0; r < ROWS; r++) index_heavy[r] = (r == row) ? index_probe[r] : 10'(random.next());
+        heavy = signature_for(index_heavy, random.next64(), solved);
+        if (!solved) unsolved = 1'b1;
+        target = (row == smallest) ? base : base + 1 + int'(random.below(1 << random.below(7)));
+        directed[p].push_back(directed_packet(heavy, queue, target, EDGE_NONE));
+      end
+      if (unsolved) fail("bench: no signature solves a minimum case");
+      for (int i = 0; i < 3; i++) directed[p].push_back(directed_packet(probe, queue, 1, EDGE_BELOW));
+    endfunction
+
+    function int hash_coverage();
+      int covered;
+      covered = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          for (int j = 0; j < 64; j++) covered += int'(hash_cover[p][r][j]);
+        end
+      end
+      return covered;
+    endfunction
+
+    // ==================================================================
     // RESULT
     // ==================================================================
 
     function void summary(input string name);
-      $display("%s: %0d cycles, %0d decisions, %0d drops, %0d samples (%0d steps), %0d intervals, AHB %0d OKAY %0d ERROR",
-               name, cycle, decisions, drop_total, samples_taken, steps_taken, interval_starts.size(), ahb_okay,
-               ahb_errors);
+      $display("%s: %0d cycles, %0d decisions, %0d drops, %0d samples (%0d steps), %0d intervals (%0d sweeps completed, %0d overruns), AHB %0d OKAY %0d ERROR",
+               name, cycle, decisions, drop_total, samples_taken, steps_taken, interval_starts.size(),
+               sweeps_completed, controller.overruns, ahb_okay, ahb_errors);
     endfunction
 
   endclass

@@ -3,6 +3,7 @@ module afd_top_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
+  import afd_pkg::ROWS;
   import afd_model_pkg::*;
   import afd_bench_pkg::*;
   import afd_top_bench_pkg::*;
@@ -967,6 +968,97 @@ module afd_top_tb;
     end
   endtask
 
+  // Cases start late enough in the interval for the share to exceed two units
+  // and end before the epoch changes.
+  task automatic wait_room(input int length);
+    while (!(board.current_r >= 0 && board.cycle >= board.current_r + 16 * int'(board.active.interval)
+             && board.next_r - board.cycle > length + 40)) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_directed();
+    int limit;
+    limit = 0;
+    while (board.directed[0].size() > 0 && limit < 2000) begin
+      cycles(1);
+      limit++;
+    end
+    cycles(LATENCY + 2);
+  endtask
+
+  function automatic config_t wide_config(input config_t previous);
+    config_t c;
+    c = previous;
+    c.fair_min = 16'(board.random.range(0, 16'h0FFF));
+    c.fair_max = 16'(board.random.range(16'h1000, 16'h5FFF));
+    for (int k = 0; k < 8; k++) begin
+      c.gain_a[k] = 16'(board.random.next());
+      c.gain_b[k] = 16'(board.random.next());
+    end
+    return c;
+  endfunction
+
+  // The fair word of every queue is clamped to one value, so that a probe sees
+  // the share that the model gives it.
+  task automatic test_sketch();
+    config_t c;
+    int covered;
+    c = random_config(4, 48);
+    c.interval = 6'd8;
+    c.fair_min = 16'd117;
+    c.fair_max = 16'd117;
+    board.make_flows(8, 8, 64, 1500);
+    board.traffic_percent = 0;
+    board.depth_on = 1'b1;
+    bring_up(c);
+    while (board.sweeps_completed == 0) cycles(1);
+    cycles(FAIR_DELAY + 4);
+    for (int round = 0; round < 4 * ROWS; round++) begin
+      wait_room(20);
+      for (int p = 0; p < PIPES; p++) board.hash_case(p, round % ROWS, 6'(board.random.next()));
+      wait_directed();
+    end
+    for (int round = 0; round < 60; round++) begin
+      wait_room(8);
+      for (int p = 0; p < PIPES; p++) board.minimum_case(p, 6'(board.random.next()));
+      wait_directed();
+    end
+    covered = board.hash_coverage();
+    $display("sketch: collision pairs differ in %0d of %0d signature bits and rows, %0d of %0d probes on the drop edge",
+             covered, PIPES * ROWS * 64, board.probes_placed, board.probes_total);
+    snapshot();
+  endtask
+
+  // Wide gains walk every share over most of the clamp range, and heavy flows
+  // of large packets make the decisions follow the fair word.
+  task automatic test_controller();
+    config_t c;
+    c = random_config(4, 48);
+    c.interval = 6'd4;
+    c.probe = 9'h0C3;
+    for (int k = 0; k < 8; k++) begin
+      c.reference[k] = 20'(board.random.range(4096, 20'hFF000));
+      board.depth_center[k] = c.reference[k];
+    end
+    c = wide_config(c);
+    board.make_flows(8, 8, 4000, 16383);
+    board.traffic_percent = 100;
+    board.depth_on = 1'b1;
+    board.depth_spread = 1024;
+    bring_up(c);
+    for (int round = 0; round < 10; round++) begin
+      settle_interval();
+      c = wide_config(c);
+      c.probe = {3'(board.random.below(8)), 3'(board.random.below(8)), 3'(round)};
+      push_config(c);
+      ahb_wait();
+      commit();
+      until_cycle(board.next_r + 100);
+      snapshot();
+    end
+  endtask
+
   // RUN
   initial begin
     longint unsigned seed;
@@ -986,6 +1078,8 @@ module afd_top_tb;
       "reset_both": test_reset_both();
       "reset_commit": test_reset_commit();
       "reset_snapshot": test_reset_snapshot();
+      "sketch": test_sketch();
+      "controller": test_controller();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(LATENCY + 4);
