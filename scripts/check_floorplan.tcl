@@ -348,13 +348,16 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Nets are compared at their source, through the buffers that repair added.
+# Nets are compared at their source, through the buffers and inverter pairs
+# that repair added. An odd number of inverters gives no source, so the link
+# counts as broken.
 proc net_of {inst pin} {
   set iterm [$inst findITerm $pin]
   return [expr {$iterm eq "NULL" ? "NULL" : [source_net [$iterm getNet]]}]
 }
 
 proc source_net {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set driver {}
     foreach iterm [$net getITerms] {
@@ -362,12 +365,18 @@ proc source_net {net} {
         set driver $iterm
       }
     }
-    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq {}} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [expr {$inverted ? "NULL" : $net}]
 }
 
 set chains {}
