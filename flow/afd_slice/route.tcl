@@ -14,6 +14,13 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
+
+# Both modes hold scan_en constant, which hides the slew of its tree from
+# repair, so that tree is repaired again with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -245,12 +245,12 @@ proc buffer_bare_inputs {buffer_cell skip} {
       continue
     }
     set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
     set load [lindex $loads 0]
     set load_master [[[$load getInst] getMaster] getName]
     if {[llength $loads] == 1 && ([string match BUF* $load_master] || [regexp {^(DFF|SDF)} $load_master] && [[$load getMTerm] getName] eq "D")} {
-      continue
-    }
-    if {![llength $loads]} {
       continue
     }
     insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
