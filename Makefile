@@ -178,14 +178,21 @@ $(SLVT_OVER_LIMIT):
 		'  INVx1_ASAP7_75t_R u3 (.A(n2), .Y(n3));' '  BUFx2_ASAP7_75t_L u4 (.A(n3), .Y(y));' \
 		'endmodule' > $@
 
+# CHECKS OF THE ROUTED LEVELS
+include scripts/checks.mk
+
+# ROUTED NETLISTS
+SLICE_FINAL_NETLIST := $(BUILD)/afd_slice/final/afd_slice.v
+TOP_FINAL_NETLIST := $(BUILD)/afd_top/final/afd_top.v
+
 # SIGN-OFF
 # SIGNOFF_DIR may name another folder of configurations, for a trial of a change
 # to them outside the checkout.
 SIGNOFF_DIR ?= signoff
 
 bench:
-	signoff run $(SIGNOFF_DIR)/afd_slice.toml --only lock,design,bench,mutants
-	signoff run $(SIGNOFF_DIR)/afd_top.toml --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_DIR)/afd_slice.toml --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_DIR)/afd_top.toml --only lock,design,bench,mutants,coverage
 
 early: early-slice early-top
 
@@ -195,7 +202,7 @@ early-slice: $(SLICE_PLACED_DEF)
 early-top: $(TOP_PLACED_DEF)
 	signoff run $(SIGNOFF_DIR)/afd_top.toml --early $(TOP_PLACED_DEF)
 
-# The continuous-integration run: bench with mutants, the slice through placement
+# The continuous-integration run: bench with mutants and coverage, the slice through placement
 # and the proof of its netlist, the early checks of both levels, the floorplan,
 # SLVT, reset and scan checks, and the runs that show those checks refusing bad
 # inputs.
@@ -208,10 +215,21 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-flow-bad slvt
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
 
-# Every level to GDS, the slice first, then the whole sign-off of each.
+# Every level to GDS, the slice first, then the whole sign-off of each and the
+# checks that read the signed-off layouts. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_CORES ?= 4
+
 signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
-	signoff run $(SIGNOFF_DIR)/afd_slice.toml
-	signoff run $(SIGNOFF_DIR)/afd_top.toml
+	@failed=; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_slice.toml || failed="$$failed afd_slice"; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_top.toml || failed="$$failed afd_top"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) check-routed || failed="$$failed check-routed"; \
+	$(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
+		TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
+		-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST) || failed="$$failed routed-simulations"; \
+	if [ -n "$$failed" ]; then echo "signoff fails:$$failed"; exit 1; fi
 
 FORCE:
 

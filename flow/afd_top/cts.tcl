@@ -7,14 +7,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT BUFFERS
 buffer_bare_inputs BUFx2_ASAP7_75t_R {clk hclk scan_en test_mode}
+# The AHB read data and response leave from logic, so every output gets a
+# buffer of its own at its pin.
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
 # CLOCK TREES
 # The slices' clock pins are sinks whose own insertion delay, from their
 # timing views, the tree builder adds, so that the slices' registers are
-# clocked with the top's. The slice's tree target is 190 ps at SS, and the
-# routed and extracted slice has a mean of 174 ps.
-set slice_insertion 174
+# clocked with the top's.
 set skew_target 30
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew $skew_target -apply_ndr root_only
@@ -32,8 +33,40 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
-# CHECKS
+# SLICE INSERTION DELAY
+# The view gives the shortest and longest clock paths to the slice's registers
+# against the slew at its clock pin. The balance check takes their midpoint at
+# the worst slew that the tree leaves on a slice's clock pin.
 estimate_parasitics -placement
+set view [open $::env(SLICE_LIB)]
+set text [read $view]
+close $view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template shortest]
+    || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"\)} $text -> longest]
+    || ![regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}] $text -> slews]} {
+  error "no clock tree path table in $::env(SLICE_LIB)"
+}
+set slews [split $slews ,]
+set shortest [split $shortest ,]
+set longest [split $longest ,]
+set slew 0.0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == afd_slice" *] -filter "name == clk"] {
+  set slew [expr {max($slew, [get_property $pin slew_max])}]
+}
+set index 0
+while {$index < [llength $slews] - 2 && $slew > [lindex $slews $index+1]} {
+  incr index
+}
+set fraction [expr {($slew - [lindex $slews $index]) / ([lindex $slews $index+1] - [lindex $slews $index])}]
+set slice_insertion 0.0
+foreach table [list $shortest $longest] {
+  set low [lindex $table $index]
+  set slice_insertion [expr {$slice_insertion + ($low + $fraction * ([lindex $table $index+1] - $low)) / 2.0}]
+}
+puts [format "clock clk: slice insertion delay %.1f ps from %s at a clock pin slew of %.1f ps" \
+  $slice_insertion [file tail $::env(SLICE_LIB)] $slew]
+
+# CHECKS
 run_checks [list {check_supplies} \
   [list apply {{insertion limit} {
     set mean [check_tree clk SS 1000 $limit]

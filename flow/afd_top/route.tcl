@@ -14,11 +14,30 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
+
+# Both modes hold scan_en constant, which hides the slew of its tree from
+# repair, so that tree is repaired again with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# HOLD AFTER REROUTE
+# The full reroute left the depth-stream port registers about 13 ps short of
+# the hold margin, and they missed hold after extraction. A second hold pass
+# on the rerouted nets, with only the nets it touches routed again, leaves
+# them with margin.
+global_route -start_incremental
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 judge_global_route $reports 0.02
 write_db $reports/afd_top_global.odb
