@@ -71,18 +71,43 @@ reason = "the slave answers every transfer alike, so burst, protection and lock 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[31:12]", "ahb_haddr[1:0]", "ahb_hwdata[31:20]"]
+names = [
+  "ahb_haddr[31]",
+  "ahb_haddr[30]",
+  "ahb_haddr[29]",
+  "ahb_haddr[28]",
+  "ahb_haddr[27]",
+  "ahb_haddr[26]",
+  "ahb_haddr[25]",
+  "ahb_haddr[24]",
+  "ahb_haddr[23]",
+  "ahb_haddr[22]",
+  "ahb_haddr[21]",
+  "ahb_haddr[20]",
+  "ahb_haddr[19]",
+  "ahb_haddr[18]",
+  "ahb_haddr[17]",
+  "ahb_haddr[16]",
+  "ahb_haddr[15]",
+  "ahb_haddr[14]",
+  "ahb_haddr[13]",
+  "ahb_haddr[12]",
+  "ahb_haddr[1]",
+  "ahb_haddr[0]",
+  "ahb_hwdata[31]",
+  "ahb_hwdata[30]",
+  "ahb_hwdata[29]",
+  "ahb_hwdata[28]",
+  "ahb_hwdata[27]",
+  "ahb_hwdata[26]",
+  "ahb_hwdata[25]",
+  "ahb_hwdata[24]",
+  "ahb_hwdata[23]",
+  "ahb_hwdata[22]",
+  "ahb_hwdata[21]",
+  "ahb_hwdata[20]",
+]
 reason = "the register map decodes a 4 kB window of word addresses, and no register is wider than 20 bits"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[35:32]"]
-reason = "the top's own chain inputs are connected only when its chains are stitched"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[35:32]"]
-reason = "the top's own chain outputs are tied low until its chains are stitched"
 
 # PORT BUDGETS
 [[timing.port]]
