@@ -63,6 +63,26 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` writes, for both revisions, the GDS, LEF, Liberty at each
-corner, the netlist, SPEF and SDC of ``afd_top`` and ``afd_slice`` into
-``build/handoff/``.
+``make gds slice-views`` builds the hand-off views of the 870 MHz revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``afd_slice``
+     - ``afd_top``
+   * - GDS
+     - ``build/afd_slice/final/afd_slice.gds``
+     - ``build/afd_top/final/afd_top.gds``, with the slices merged
+   * - netlist, SPEF, SDC
+     - ``build/afd_slice/final/``
+     - ``build/afd_top/final/``
+   * - LEF
+     - ``build/afd_slice/views/afd_slice.lef``
+     - not built
+   * - Liberty at SS, TT and FF
+     - ``build/afd_slice/views/``
+     - not built
+
+The views of the 900 MHz revision come with its timing ECO, which is not built
+yet.
