@@ -99,6 +99,36 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0
      - 53.9%
      - f2607e7
+   * - slice-signoff
+     - afd_slice
+     - full sign-off run, SIGNOFF PASS
+     - +59.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 53.87%, 12,878 cells
+     - 294fccc
+   * - top-signoff
+     - afd_top
+     - full sign-off run without DRC
+     - +78.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - not run
+     - 50.9%, IR drop 1.87%
+     - ebcd866
+   * - flat-timing
+     - both
+     - flat timing, six modes and corners
+     - +59.5
+     - 0
+     - +8.3 (FF)
+     - 
+     - 
+     - 
+     - ebcd866
    * - top-route
      - afd_top
      - routed, router's estimate
@@ -112,4 +142,5 @@ estimate. The commit is the one whose RTL and scripts made the run.
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
-``route.rst`` (clock trees, routing and the slice's sign-off runs).
+``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both
+levels and flat timing).

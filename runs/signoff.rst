@@ -53,3 +53,99 @@ empty in about 5.5 minutes with every DEF, LEF and Liberty file equal to the mai
 build's. Its slice run then failed only on the record, which was not yet
 committed. The GDS files differ between builds, most likely by their time stamp,
 so a remade GDS needs a fresh slice run before the top's levels check can pass.
+
+Top
+---
+
+The first full run of the top failed on structure: the sign-off command takes
+no bit ranges in an ``[[allow]]`` name, so ``ahb_haddr[31:12]``, ``ahb_haddr[1:0]``
+and ``ahb_hwdata[31:20]`` matched nothing and 34 unread inputs were left unlisted,
+and the allowances for the top's own chain ends matched nothing once its chains
+were stitched. The bits are now listed one by one. That run was stopped in DRC
+at 138 of 372 windows after about an hour at 4 cores. Two changes to the flow
+came from it and from a timing-only run before it: every output port got its
+own buffer (41 ports met logic), and a second hold pass after the full reroute
+closed the one hold miss (``depth_value[7]`` to ``u_sweep.sample_depth[7]``,
+-4.4 ps at FF).
+
+The second full run covered every check but DRC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func
+     - SS
+     - +78.9
+     - +30.6
+   * - func
+     - TT
+     - +261.3
+     - +17.0
+   * - func
+     - FF
+     - +319.4
+     - +4.9
+   * - shift
+     - SS
+     - +954.6
+     - +30.6
+   * - shift
+     - FF
+     - +1059.4
+     - +4.9
+
+Lock, design, bench, coverage, mutants, gate simulation, size, equivalence, RTL,
+structure, crossings, LVS, power, parasitics, slack, electrical, corners, grid
+and placement passed. The static IR drop on VDD is 1.87% (13.1 mV worst case),
+against the top's share of 1.0% of the 3% budget; the slice takes 0.99% of its
+2.0%.
+
+Flat timing
+-----------
+
+``make flat-timing`` links both levels' final netlists from these sign-off runs,
+with each slice's parasitics under its instance, and times every mode and
+corner in a session of its own (about 2 minutes each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+     - across the slice boundary, setup / hold (ps)
+     - clock skew, top to slice registers (ps)
+   * - func
+     - SS
+     - +59.5
+     - +30.6
+     - +300.8 / +48.2
+     - 24.2
+   * - func
+     - TT
+     - +263.6
+     - +18.2
+     - +440.2 / +23.2
+     - 14.8
+   * - func
+     - FF
+     - +324.5
+     - +8.7
+     - +484.3 / +9.8
+     - 22.9
+   * - shift
+     - FF
+     - +1071.3
+     - +8.3
+     - +6458.7 / +9.4
+     - 21.0
+
+An earlier flat run, on the top build before the second hold pass, missed hold
+by 7.7 ps at FF on ``depth_value[7]``, worse than the top's own view because the
+port delays count from the mean clock arrival over all registers and the slices'
+registers were clocked up to 19 ps before the top's.
