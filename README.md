@@ -71,8 +71,7 @@ Open:
 - The top's full sign-off verdict: the last run covered every check but DRC;
   its results are in `runs/signoff.rst`.
 - Hold margins are thin at FF: +6.4 ps in the slice and +4.9 ps at the top.
-
-- The 900 MHz timing ECO and the hand-off views.
+- The 900 MHz timing ECO and its hand-off views.
 - The slice is below its size estimate even at the largest allowed ROWS
   (`runs/rows.rst`).
 
