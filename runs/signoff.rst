@@ -98,11 +98,21 @@ The second full run covered every check but DRC:
      - +1059.4
      - +4.9
 
-Lock, design, bench, coverage, mutants, gate simulation, size, equivalence, RTL,
-structure, crossings, LVS, power, parasitics, slack, electrical, corners, grid
-and placement passed. The static IR drop on VDD is 1.87% (13.1 mV worst case),
-against the top's share of 1.0% of the 3% budget; the slice takes 0.99% of its
-2.0%.
+27 checks passed, among them bench, coverage, mutants, gate simulation,
+equivalence, RTL, structure, crossings, LVS, slack, electrical, clocks, routing
+and levels. The one failing check is the static IR drop::
+
+   FAIL  ir  0 of 2 items passed
+         fail drop/VDD: 1.8659 % (at most 1), 13.1 mV at u_slice3 (214.704, 113.757)
+         fail drop/VSS: 1.8174 % (at most 1), 12.7 mV at u_slice3 (214.704, 113.373)
+         note: static, with ideal supplies: VDD over its 57 pin shapes on M7
+
+The top's share is 1.0% of the 3% budget, and the slice takes 0.99% of its 2.0%.
+The worst point is in the middle of the slice row, farthest from the feed
+points, so the next grid needs a denser M7 strap pitch over the slices or more
+feed points. DRC was left out of this run because the deck takes over two hours
+on the top at 4 cores; it stands in the pending list. The run wrote the top's
+record into ``runs/signoff.csv``.
 
 Flat timing
 -----------
