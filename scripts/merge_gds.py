@@ -80,6 +80,10 @@ for cell in list(merged.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-merged.write(out)
+# No time stamps, so that the same database always gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"merge_gds: {out} holds {top.name} with {top.child_instances()} instances; "
       f"left empty: {sorted(set(empty)) or 'none'}")
