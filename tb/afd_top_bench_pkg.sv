@@ -56,6 +56,15 @@ package afd_top_bench_pkg;
   localparam logic [11:0] REG_CLASS = 12'h040;
   localparam logic [11:0] REG_DROPS = 12'h100;
 
+  // COLLISION CASES
+  // The heavy flow's 6,000 units drop a light packet with about 97% chance once
+  // the sweep has set every share, while the light flows' own 56 units would
+  // stay under the share (a + 1 units) from fraction 55 on.
+  localparam int COLLISION_HEAVY_PACKETS = 24;
+  localparam int COLLISION_HEAVY_UNITS = 250;
+  localparam int COLLISION_LIGHT_PACKETS = 4;
+  localparam logic [15:0] COLLISION_FAIR = 16'd256;
+
   localparam int FREE = 2;
   localparam int FOCUS_POSITION = 30;
 
@@ -144,6 +153,67 @@ package afd_top_bench_pkg;
     item.units = units;
     item.edge_mode = edge_mode;
     return item;
+  endfunction
+
+  typedef struct {
+    logic [63:0] sig;
+    logic [5:0] queue;
+    logic [13:0] len;
+    logic [7:0] fraction;
+    logic enable;
+    logic [15:0] fair;
+    logic drop;
+  } replay_t;
+
+  // HASH KERNEL
+  // Signatures that differ by a kernel vector get the same index in every row.
+  // The basis has one vector for each free column of the reduced mask matrix.
+  function automatic int hash_kernel(input slice_model model, output logic [63:0] basis [64]);
+    logic [63:0] matrix [ROWS*10];
+    int pivot [ROWS*10];
+    bit pivot_column [64];
+    int rank;
+    int count;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int b = 0; b < 10; b++) matrix[r*10+b] = model.masks[r][b];
+    end
+    for (int column = 0; column < 64; column++) pivot_column[column] = 1'b0;
+
+    rank = 0;
+    for (int column = 0; column < 64; column++) begin
+      int found;
+      found = -1;
+      for (int i = rank; i < ROWS * 10; i++) begin
+        if (found < 0 && matrix[i][column]) found = i;
+      end
+      if (found >= 0) begin
+        logic [63:0] swap_row;
+        swap_row = matrix[found];
+        matrix[found] = matrix[rank];
+        matrix[rank] = swap_row;
+        for (int i = 0; i < ROWS * 10; i++) begin
+          if (i != rank && matrix[i][column]) matrix[i] = matrix[i] ^ matrix[rank];
+        end
+        pivot[rank] = column;
+        pivot_column[column] = 1'b1;
+        rank++;
+      end
+    end
+
+    count = 0;
+    for (int column = 0; column < 64; column++) basis[column] = '0;
+    for (int column = 0; column < 64; column++) begin
+      logic [63:0] vector;
+      if (pivot_column[column]) continue;
+      vector = '0;
+      vector[column] = 1'b1;
+      for (int i = 0; i < rank; i++) begin
+        if (matrix[i][column]) vector[pivot[i]] = 1'b1;
+      end
+      basis[count] = vector;
+      count++;
+    end
+    return count;
   endfunction
 
   typedef struct {
@@ -325,6 +395,15 @@ package afd_top_bench_pkg;
     logic [19:0] scheduled_depth;
     bit offered_from_list;
 
+    // COLLISION CASES
+    logic [63:0] kernel [64];
+    int kernel_size;
+    logic [63:0] kernel_bits;
+    bit recording;
+    replay_t replay_log [PIPES][$];
+    logic [31:0] replay_seed [PIPES];
+    slice_model trial;
+
     // FABRIC STATE
     longint hcycle;
     longint hfree_until;
@@ -432,6 +511,10 @@ package afd_top_bench_pkg;
       scheduled_cycle = -1;
       scheduled_depth = '0;
       offered_from_list = 1'b0;
+      kernel_size = 0;
+      kernel_bits = '0;
+      recording = 1'b0;
+      trial = null;
       release_hcycle = -1;
       first_taken_hcycle = -1;
       edge_hready = 1'b1;
@@ -644,11 +727,16 @@ package afd_top_bench_pkg;
         if (s_desc_valid[p] === 1'b1) begin
           decision_t d;
           int slot;
+          if (recording && replay_log[p].size() == 0) replay_seed[p] = slices[p].random_state;
           d = slices[p].descriptor(s_desc_sig[p], s_desc_queue[p], s_desc_len[p], s_desc_tag[p], fraction,
                                    desc_enable);
           slot = int'((cycle + LATENCY) % RING);
           expected[slot][p] = {1'b1, d.drop, s_desc_tag[p]};
           issued[slot][p] = cycle;
+          if (recording) begin
+            replay_log[p].push_back('{s_desc_sig[p], s_desc_queue[p], s_desc_len[p], fraction, desc_enable, d.fair,
+                                      d.drop});
+          end
         end
       end
     endfunction
@@ -1341,6 +1429,88 @@ package afd_top_bench_pkg;
       end
       if (unsolved) fail("bench: no signature solves a minimum case");
       for (int i = 0; i < 3; i++) directed[p].push_back(directed_packet(probe, queue, 1, EDGE_BELOW));
+    endfunction
+
+    // Flow a is heavy, and every light flow a ^ D, with D from the kernel basis,
+    // counts in a's counter in every row.
+    function void collision_case(input int p, input logic [5:0] queue);
+      logic [63:0] heavy;
+      heavy = random.next64();
+      for (int k = 0; k < kernel_size; k++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (slices[p].index(r, heavy ^ kernel[k]) != slices[p].index(r, heavy)) begin
+            fail($sformatf("bench: kernel vector %0d moves row %0d", k, r));
+          end
+        end
+      end
+      for (int i = 0; i < COLLISION_HEAVY_PACKETS; i++) begin
+        directed[p].push_back(directed_packet(heavy, queue, COLLISION_HEAVY_UNITS, EDGE_NONE));
+      end
+      for (int round = 0; round < COLLISION_LIGHT_PACKETS; round++) begin
+        for (int k = 0; k < kernel_size; k++) begin
+          directed[p].push_back(directed_packet(heavy ^ kernel[k], queue, 1, EDGE_NONE));
+        end
+      end
+    endfunction
+
+    // Number of recorded decisions of pipe p that the model gives otherwise,
+    // starting from an empty sketch and the recorded random state.
+    function int replay(input int p, input slice_model model);
+      int differ;
+      differ = 0;
+      model.reset(3'(p));
+      model.random_state = replay_seed[p];
+      for (int i = 0; i < replay_log[p].size(); i++) begin
+        decision_t d;
+        replay_t item;
+        item = replay_log[p][i];
+        model.fair[item.queue] = item.fair;
+        d = model.descriptor(item.sig, item.queue, item.len, 10'd0, item.fraction, item.enable);
+        if (d.drop != item.drop) differ++;
+      end
+      return differ;
+    endfunction
+
+    // Every single mask bit that a kernel vector reaches must change some
+    // decision of the recorded traffic in every pipe.
+    function void collision_self_test();
+      int fewest;
+      int most;
+      int trials;
+      int decisions_logged;
+      int drops_logged;
+      if (trial == null) trial = new(3'd0);
+      fewest = -1;
+      most = 0;
+      trials = 0;
+      decisions_logged = 0;
+      drops_logged = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        int differ;
+        decisions_logged += replay_log[p].size();
+        for (int i = 0; i < replay_log[p].size(); i++) drops_logged += int'(replay_log[p][i].drop);
+        differ = replay(p, trial);
+        if (differ != 0) fail($sformatf("bench: replay of pipe %0d differs in %0d decisions", p, differ));
+        for (int r = 0; r < ROWS; r++) begin
+          for (int b = 0; b < 10; b++) begin
+            for (int j = 0; j < 64; j++) begin
+              if (!kernel_bits[j]) continue;
+              trial.masks[r][b][j] = !trial.masks[r][b][j];
+              differ = replay(p, trial);
+              trial.masks[r][b][j] = !trial.masks[r][b][j];
+              trials++;
+              if (fewest < 0 || differ < fewest) fewest = differ;
+              if (differ > most) most = differ;
+              if (differ == 0) begin
+                fail($sformatf("bench: mask bit %0d of row %0d index bit %0d changes no decision in pipe %0d", j, r,
+                               b, p));
+              end
+            end
+          end
+        end
+      end
+      $display("collisions: kernel of dimension %0d reaches %0d of 64 signature bits; %0d decisions, %0d drops; each of %0d single-bit mask changes alters %0d to %0d decisions",
+               kernel_size, $countones(kernel_bits), decisions_logged, drops_logged, trials, fewest, most);
     endfunction
 
     function int hash_coverage();

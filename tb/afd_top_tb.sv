@@ -1030,6 +1030,31 @@ module afd_top_tb;
     snapshot();
   endtask
 
+  // Light flows count in a heavy flow's counter in every row, so the model drops
+  // them like the heavy flow. A mask bit that parts them in one row leaves the
+  // light flows with their own count, which stays under the share.
+  task automatic test_collisions();
+    config_t c;
+    c = random_config(4, 48);
+    c.interval = 6'd4;
+    c.fair_min = COLLISION_FAIR;
+    c.fair_max = COLLISION_FAIR;
+    board.traffic_percent = 0;
+    board.depth_on = 1'b1;
+    board.kernel_size = hash_kernel(board.slices[0], board.kernel);
+    for (int k = 0; k < board.kernel_size; k++) board.kernel_bits = board.kernel_bits | board.kernel[k];
+    bring_up(c);
+    while (board.sweeps_completed == 0) cycles(1);
+    cycles(FAIR_DELAY + 4);
+    wait_room(COLLISION_HEAVY_PACKETS + COLLISION_LIGHT_PACKETS * board.kernel_size);
+    board.recording = 1'b1;
+    for (int p = 0; p < PIPES; p++) board.collision_case(p, 6'(board.random.next()));
+    wait_directed();
+    board.recording = 1'b0;
+    board.collision_self_test();
+    snapshot();
+  endtask
+
   // Wide gains walk every share over most of the clamp range, and heavy flows
   // of large packets make the decisions follow the fair word.
   task automatic test_controller();
@@ -1080,6 +1105,7 @@ module afd_top_tb;
       "reset_snapshot": test_reset_snapshot();
       "sketch": test_sketch();
       "controller": test_controller();
+      "collisions": test_collisions();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(LATENCY + 4);
