@@ -143,3 +143,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# BENCH
+# design.json already holds the twelve runs that the bench may have, so the
+# collisions run enters the mutants and coverage checks as an extra bench.
+[[extra_bench]]
+top = "afd_top_tb"
+files = ["tb/afd_model_pkg.sv", "tb/afd_bench_pkg.sv", "tb/afd_top_bench_pkg.sv", "tb/afd_top_tb.sv"]
+plusargs = ["+test=collisions"]
