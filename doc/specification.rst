@@ -530,6 +530,13 @@ supply pins; the top's M7 straps cross the slices and join their M6. Static IR
 drop is shared as 2.0% in the slice and 1.0% at the top, at 2.5 mW per
 ``fakeregfile_128x64`` and 1.5 mW per ``fakeregfile_64x64``.
 
+The top's M7 straps (0.544 um wide, VSS and VDD 0.672 um apart) repeat every
+10.368 um, a sixth of the slice pitch, so every slice sees the same grid. One
+VSS and one VDD strap lie 0.336 um either side of each slice's centre line. The
+drop analysis draws a slice's current at the middle of each of its M6 supply
+pins, and along a 0.288 um M6 pin a few micrometres cost several millivolts at
+94 mW a slice, so a strap must stand beside that point.
+
 The slice's clock tree is built inside it to a mean insertion delay of at most
 190 ps at SS, with every register within 30 ps of that mean. The register files
 are clocked from buffers of their own off the register tree, about 35 ps after

@@ -139,6 +139,46 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0
      - 1,538 hold buffers added
      - f2607e7
+   * - top-grid-2
+     - afd_top
+     - power grid, drop into the slices alone at 94 mW each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.45 mV (0.35%) on VDD, was 13.1 mV
+     - 016edd8
+   * - top-route-2
+     - afd_top
+     - routed, router's estimate
+     - +69.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 51.2%
+     - 016edd8
+   * - top-signoff-2
+     - afd_top
+     - full sign-off run, SIGNOFF PASS
+     - +85.3
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - 51.2%, IR drop 0.35% VDD, 0.41% VSS
+     - 016edd8
+   * - flat-timing-2
+     - both
+     - flat timing, six modes and corners
+     - +59.5
+     - 0
+     - +13.4 (FF)
+     - 
+     - 
+     - 
+     - 016edd8
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

@@ -15,16 +15,16 @@ afd_slice,timed_endpoints,15282
 afd_slice,wire_length_um,113219
 afd_top,bench_decision_rate_pct,100
 afd_top,bench_latency_cycles,12
-afd_top,cell_area_um2,3755.94
+afd_top,cell_area_um2,3931.92
 afd_top,core_area_um2,175649
 afd_top,die_area_um2,179510
 afd_top,excepted_endpoints,4238
 afd_top,exceptions,18
-afd_top,hold_slack_ns,0.004851
+afd_top,hold_slack_ns,0.013451
 afd_top,max_delays_ns,3.649
 afd_top,period_ns,1.149
-afd_top,power_mw,760.428
-afd_top,setup_slack_ns,0.078932
+afd_top,power_mw,760.432
+afd_top,setup_slack_ns,0.085314
 afd_top,synth_cells,17721
 afd_top,timed_endpoints,29076
-afd_top,wire_length_um,199276
+afd_top,wire_length_um,202608

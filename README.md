@@ -13,9 +13,9 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-The slice signs off at 870 MHz. The top is routed to GDS and meets timing at
-every corner, but its static IR drop is over its share and its DRC run has not
-finished, so the block as a whole is **not signed off** (see Status).
+Both levels give SIGNOFF PASS at 870 MHz in their last full runs, and flat
+timing across the hierarchy passes in every mode and corner. The 900 MHz timing
+ECO has not started (see Status).
 
 ## Targets and results
 
@@ -29,15 +29,15 @@ and are estimates.
 | decisions per cycle and slice | 100% | 100% | slice and top bench, `workload` |
 | descriptor to decision | at most 12 cycles | 12 | slice and top bench, `workload` |
 | core clock, base, slice | 1.149 ns | setup +59.5 ps (SS), hold +6.4 ps (FF) | `slice-signoff` |
-| core clock, base, top | 1.149 ns | setup +78.9 ps (SS), hold +4.9 ps (FF) | `top-signoff` |
-| flat timing across the hierarchy | 1.149 ns | setup +59.5 ps (SS), hold +8.3 ps (FF), every mode and corner | `make flat-timing` (`runs/signoff.rst`) |
-| fabric clock | 2.5 ns | met in every mode and corner | `top-signoff` |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 1.87% on VDD (share 1.0%, **missed**) | `slice-signoff`, `top-signoff` |
+| core clock, base, top | 1.149 ns | setup +85.3 ps (SS), hold +13.5 ps (FF) | `top-signoff-2` |
+| flat timing across the hierarchy | 1.149 ns | setup +59.5 ps (SS), hold +13.4 ps (FF), every mode and corner | `flat-timing-2` (`runs/signoff.rst`) |
+| fabric clock | 2.5 ns | met in every mode and corner | `top-signoff-2` |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% on VSS and 0.35% on VDD (share 1.0%) | `slice-signoff`, `top-signoff-2` |
 | slice utilization | 53% | 53.87% | `slice-signoff`, `make check-routed` |
 | channels between slices | at most 12 um | 10.368 um | `make check-routed` |
 | keep-out | about 6%, north-east, no cells or wires | 5.99%, none | `make check-routed` |
 | outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | `top-route` |
-| SLVT share | at most 25% per level | slice 1.3%, top 2.7% | `make check-routed` |
+| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | `make check-routed` |
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | `make check-routed` |
 | slice size | about 26,000 cells | 10,934 logic cells at ROWS = 5 | `slice-signoff`, `runs/rows.rst` |
 | block size | about 224,000 cells | 114,581 cells, 96 register files | `top-place-compact` |
@@ -56,24 +56,23 @@ Closed:
   Coverage: slice 100% of lines and branches, top 100% and 99%.
 - Constraints by mode, synthesis, floorplan, power grid, scan, clock trees,
   routing and GDS of both levels; the slice's LEF and Liberty at SS, TT and FF.
-- The slice's full sign-off run: SIGNOFF PASS.
+- Full sign-off runs: SIGNOFF PASS for the slice and for the top, DRC and
+  static IR drop included.
 - Equivalence of the placed slice (with its chains) with the RTL; four-state
   reset simulation and scan shift simulation on the RTL and the routed netlists
   of both levels; flat timing; routed floorplan checks.
+- The top's M7 grid, aligned to the slices, brought its drop from 1.87% to
+  0.41% (`runs/signoff.rst`).
 
 Open:
 
-- The top's static IR drop: 1.87% on VDD against its share of 1.0% of the
-  3% budget. The top's M7 grid needs a denser strap pitch or more feed points.
-- The top's DRC: the deck has not run to its end on the top (an earlier run
-  was stopped at 138 of 372 windows after an hour at 4 cores), so the top has
-  no DRC result.
-- The top's full sign-off verdict: the last run covered every check but DRC;
-  its results are in `runs/signoff.rst`.
-- Hold margins are thin at FF: +6.4 ps in the slice and +4.9 ps at the top.
+- `make signoff` has not yet been seen to finish from a clean checkout with
+  this grid.
+- Hold margins are thin at FF: +6.4 ps in the slice, +13.5 ps at the top.
 - The 900 MHz timing ECO and its hand-off views.
 - The slice is below its size estimate even at the largest allowed ROWS
   (`runs/rows.rst`).
+- Two of the top's 30 mutants survive; both are equivalent (`runs/bench.rst`).
 
 ## RTL freeze
 
