@@ -36,22 +36,12 @@ package afd_bench_pkg;
     endfunction
   endclass
 
-  // SIGNATURES BY INDEX
-  // The row hashes are linear over GF(2), so a signature with a chosen index in
-  // every row is found by elimination, starting from a random base.
-  function automatic logic [63:0] signature_for(input logic [ROWS-1:0][9:0] indices, input logic [63:0] base,
-                                                output bit solved);
-    logic [63:0] matrix [ROWS*10];
-    bit target [ROWS*10];
-    int pivot [ROWS*10];
+  // ROW REDUCTION
+  // Brings the mask rows to reduced echelon form over GF(2), carrying the
+  // target bits along, and returns the rank with the pivot column of each row.
+  function automatic int reduce_masks(inout logic [63:0] matrix [ROWS*10], inout bit target [ROWS*10],
+                                      output int pivot [ROWS*10]);
     int rank;
-    logic [63:0] delta;
-    for (int r = 0; r < ROWS; r++) begin
-      for (int b = 0; b < 10; b++) begin
-        matrix[r*10+b] = row_mask(r, b);
-        target[r*10+b] = indices[r][b] ^ (^(base & row_mask(r, b)));
-      end
-    end
     rank = 0;
     for (int column = 0; column < 64; column++) begin
       int found;
@@ -78,6 +68,26 @@ package afd_bench_pkg;
         rank++;
       end
     end
+    return rank;
+  endfunction
+
+  // SIGNATURES BY INDEX
+  // The row hashes are linear over GF(2), so a signature with a chosen index in
+  // every row is found by elimination, starting from a random base.
+  function automatic logic [63:0] signature_for(input logic [ROWS-1:0][9:0] indices, input logic [63:0] base,
+                                                output bit solved);
+    logic [63:0] matrix [ROWS*10];
+    bit target [ROWS*10];
+    int pivot [ROWS*10];
+    int rank;
+    logic [63:0] delta;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int b = 0; b < 10; b++) begin
+        matrix[r*10+b] = row_mask(r, b);
+        target[r*10+b] = indices[r][b] ^ (^(base & row_mask(r, b)));
+      end
+    end
+    rank = reduce_masks(matrix, target, pivot);
     solved = 1'b1;
     for (int i = rank; i < ROWS * 10; i++) begin
       if (target[i]) solved = 1'b0;

@@ -170,35 +170,20 @@ package afd_top_bench_pkg;
   // The basis has one vector for each free column of the reduced mask matrix.
   function automatic int hash_kernel(input slice_model model, output logic [63:0] basis [64]);
     logic [63:0] matrix [ROWS*10];
+    bit unused [ROWS*10];
     int pivot [ROWS*10];
     bit pivot_column [64];
     int rank;
     int count;
     for (int r = 0; r < ROWS; r++) begin
-      for (int b = 0; b < 10; b++) matrix[r*10+b] = model.masks[r][b];
+      for (int b = 0; b < 10; b++) begin
+        matrix[r*10+b] = model.masks[r][b];
+        unused[r*10+b] = 1'b0;
+      end
     end
+    rank = reduce_masks(matrix, unused, pivot);
     for (int column = 0; column < 64; column++) pivot_column[column] = 1'b0;
-
-    rank = 0;
-    for (int column = 0; column < 64; column++) begin
-      int found;
-      found = -1;
-      for (int i = rank; i < ROWS * 10; i++) begin
-        if (found < 0 && matrix[i][column]) found = i;
-      end
-      if (found >= 0) begin
-        logic [63:0] swap_row;
-        swap_row = matrix[found];
-        matrix[found] = matrix[rank];
-        matrix[rank] = swap_row;
-        for (int i = 0; i < ROWS * 10; i++) begin
-          if (i != rank && matrix[i][column]) matrix[i] = matrix[i] ^ matrix[rank];
-        end
-        pivot[rank] = column;
-        pivot_column[column] = 1'b1;
-        rank++;
-      end
-    end
+    for (int i = 0; i < rank; i++) pivot_column[pivot[i]] = 1'b1;
 
     count = 0;
     for (int column = 0; column < 64; column++) basis[column] = '0;
