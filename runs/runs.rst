@@ -179,6 +179,16 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 
      - 
      - 016edd8
+   * - signoff-clean
+     - both
+     - ``make signoff`` from a clean clone, SIGNOFF PASS at both levels
+     - +59.5 (slice), +85.3 (top)
+     - 0
+     - +6.4 (slice), +13.5 (top)
+     - 0
+     - 0
+     - as top-signoff-2
+     - 210190d
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

@@ -165,6 +165,23 @@ The DRC deck took 24 minutes at 11 cores. The slice's run was repeated on the
 GDS that the merge now writes without time stamps (SIGNOFF PASS, same figures),
 and the top's levels check found it.
 
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_CORES=12`` ran in a fresh clone of commit 210190d with an
+empty build folder and finished with exit status 0 in 73 minutes, while other
+jobs shared the machine. It synthesized and laid out both levels, and every
+DEF, GDS, LEF and Liberty file it wrote is byte-identical to the main build's.
+Both full runs compared their figures with ``runs/signoff.csv``::
+
+   SIGNOFF PASS afd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing passes in every mode and corner
+   check-routed passes
+
+The routed scan shift (4 and 36 chains) and four-state reset simulations of
+both levels passed in the same run.
+
 Flat timing
 -----------
 

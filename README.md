@@ -63,11 +63,11 @@ Closed:
   of both levels; flat timing; routed floorplan checks.
 - The top's M7 grid, aligned to the slices, brought its drop from 1.87% to
   0.41% (`runs/signoff.rst`).
+- `make signoff` from a clean clone: SIGNOFF PASS at both levels, and every
+  project check of the routed levels passes (`runs/signoff.rst`).
 
 Open:
 
-- `make signoff` has not yet been seen to finish from a clean checkout with
-  this grid.
 - Hold margins are thin at FF: +6.4 ps in the slice, +13.5 ps at the top.
 - The 900 MHz timing ECO and its hand-off views.
 - The slice is below its size estimate even at the largest allowed ROWS
@@ -94,7 +94,7 @@ both levels, takes the slice through placement and proves its netlist equal to
 the RTL, runs the early sign-off checks on both placed levels, the floorplan,
 SLVT, reset and scan checks, and shows each of the project's own checks refusing
 a bad input. `.ci/run` installs what is missing and calls it with an empty home
-folder; it takes about 15 minutes.
+folder; it takes about 10 minutes.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on the slice and then on the top, and then the project's own checks of
