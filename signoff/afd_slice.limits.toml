@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 22000
 
 [[timing.clock]]
 name = "clk"
@@ -32,3 +32,7 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 10722

@@ -58,3 +58,7 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 179510
