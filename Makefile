@@ -185,6 +185,12 @@ include scripts/checks.mk
 SLICE_FINAL_NETLIST := $(BUILD)/afd_slice/final/afd_slice.v
 TOP_FINAL_NETLIST := $(BUILD)/afd_top/final/afd_top.v
 
+# TIMING ECO
+include eco/eco.mk
+
+# HAND-OFF VIEWS
+include scripts/handoff.mk
+
 # SIGN-OFF
 # SIGNOFF_DIR may name another folder of configurations, for a trial of a change
 # to them outside the checkout.
@@ -216,8 +222,9 @@ ci:
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
 
 # Every level to GDS, the slice first, then the whole sign-off of each and the
-# checks that read the signed-off layouts. Every step runs, and the target
-# fails if any of them failed.
+# checks that read the signed-off layouts. The 900 MHz revision follows, as its
+# round 0 reads the parasitics of the base's sign-off. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_CORES ?= 4
 
 signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
@@ -229,6 +236,17 @@ signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
 	$(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
 		TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
 		-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST) || failed="$$failed routed-simulations"; \
+	if $(MAKE) eco-slice; then \
+		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_slice_eco.toml || failed="$$failed afd_slice_eco"; \
+	else failed="$$failed eco-slice"; fi; \
+	if $(MAKE) eco-top; then \
+		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_top_eco.toml || failed="$$failed afd_top_eco"; \
+	else failed="$$failed eco-top"; fi; \
+	$(MAKE) flat-timing-eco || failed="$$failed flat-timing-eco"; \
+	$(MAKE) check-routed-eco || failed="$$failed check-routed-eco"; \
+	$(MAKE) routed-simulations-eco || failed="$$failed routed-simulations-eco"; \
+	$(MAKE) check-frozen check-frozen-bad || failed="$$failed check-frozen"; \
+	$(MAKE) equiv-eco || failed="$$failed equiv-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff fails:$$failed"; exit 1; fi
 
 FORCE:

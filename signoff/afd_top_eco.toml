@@ -1,0 +1,51 @@
+include = ["signoff/afd_top.limits.toml", "signoff/afd_top_common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/afd_top/synth/afd_top.v"
+def = "build/eco/afd_top/final/afd_top.def"
+gds = "build/eco/afd_top/final/afd_top.gds"
+
+# SLICE VIEWS
+# The views and GDS of the slice's 900 MHz revision.
+[[macro]]
+name = "afd_slice"
+lef = "build/eco/afd_slice/views/afd_slice.lef"
+gds = "build/eco/afd_slice/final/afd_slice.gds"
+lib = { slow = "build/eco/afd_slice/views/afd_slice_SS.lib", typical = "build/eco/afd_slice/views/afd_slice_TT.lib", fast = "build/eco/afd_slice/views/afd_slice_FF.lib" }
+
+# MODES
+# The functional constraints are the base's with the 900 MHz patch applied.
+[[mode]]
+name = "func"
+sdc = ["build/eco/constraints/afd_top_func.sdc", "constraints/afd_top_drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afd_top_shift.sdc", "constraints/afd_top_drive.sdc"]
+
+# POWER
+# The workload runs the core clock at the revision's period.
+[power]
+workload = "test=workload +period_ns=1.111"
+
+# FROZEN DESIGN
+[frozen]
+start = "build/afd_top/final/afd_top.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the 900 MHz revision is a timing ECO of the signed-off top: RTL, floorplan, pins, slices, clock tree and grid stay as they are"
+
+# 900 MHZ TARGETS
+# The specification's clock entry binds first, so the ECO's period is held by
+# a goal of its own.
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
+# At most 4% of the routed base's 24,183 instances without fillers and tap
+# cells (the eight slices among them) may be added, resized or moved over all
+# rounds.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 967
