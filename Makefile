@@ -226,21 +226,23 @@ ci:
 # round 0 reads the parasitics of the base's sign-off. Every step runs, and
 # the target fails if any of them failed.
 SIGNOFF_CORES ?= 4
+# --release for the release run, which also fails on an open item.
+SIGNOFF_FLAGS ?=
 
 signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
 	@failed=; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_slice.toml || failed="$$failed afd_slice"; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_top.toml || failed="$$failed afd_top"; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_slice.toml || failed="$$failed afd_slice"; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_top.toml || failed="$$failed afd_top"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) check-routed || failed="$$failed check-routed"; \
 	$(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
 		TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
 		-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST) || failed="$$failed routed-simulations"; \
 	if $(MAKE) eco-slice; then \
-		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_slice_eco.toml || failed="$$failed afd_slice_eco"; \
+		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_slice_eco.toml || failed="$$failed afd_slice_eco"; \
 	else failed="$$failed eco-slice"; fi; \
 	if $(MAKE) eco-top; then \
-		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_DIR)/afd_top_eco.toml || failed="$$failed afd_top_eco"; \
+		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_top_eco.toml || failed="$$failed afd_top_eco"; \
 	else failed="$$failed eco-top"; fi; \
 	$(MAKE) flat-timing-eco || failed="$$failed flat-timing-eco"; \
 	$(MAKE) check-routed-eco || failed="$$failed check-routed-eco"; \

@@ -1,8 +1,9 @@
 # PATH CLASSES
 # Each timed path falls into the first class that it matches. Shift mode is
-# all scan, and a path between clocks is a crossing.
+# all scan, as is a path into a scan input in functional mode, and a path
+# between clocks is a crossing.
 proc path_class {design mode path} {
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" || [regexp {/SI$} [get_full_name [get_property $path endpoint]]]} {
     return scan
   }
   set start_clock [get_property $path startpoint_clock]

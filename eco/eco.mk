@@ -64,13 +64,15 @@ $(ECO_SLICE_ROUND0): $(ECO)/afd_slice/round0/inputs.sha256
 	@$(call eco_report,afd_slice,round0,$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$(ECO_SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE),)
 
 # The revision's database is its last round's, or the base's when it took
-# none. Its GDS is merged again from its own DEF.
+# none. Its GDS is merged again from its own DEF. A file is copied only when
+# its content differs, so that a run reading it is never cut short.
+copy_changed = cmp -s $(1) $(2) || { cp $(1) $(2).new && mv $(2).new $(2); }
 $(ECO)/afd_slice/inputs.sha256: $(ECO_SLICE_ROUND0) FORCE
 	@$(call stamp,$@,$(ECO_SLICE_ROUND0) $(foreach file,odb def v spef,$(ECO_SLICE_LAST)/afd_slice.$(file)),$(ECO_SLICE_ROUNDS))
 
 $(ECO_SLICE)/afd_slice.odb $(ECO_SLICE_DEF) $(ECO_SLICE_NETLIST) $(ECO_SLICE)/afd_slice.spef &: $(ECO)/afd_slice/inputs.sha256
 	@mkdir -p $(ECO_SLICE)
-	@for file in odb def v spef; do cp $(ECO_SLICE_LAST)/afd_slice.$$file $(ECO_SLICE)/; done
+	@for file in odb def v spef; do $(call copy_changed,$(ECO_SLICE_LAST)/afd_slice.$$file,$(ECO_SLICE)/afd_slice.$$file); done
 	@echo "afd_slice at 900 MHz: database of $(ECO_SLICE_LAST)"
 
 $(ECO_SLICE_GDS): $(ECO_SLICE_DEF) scripts/merge_gds.py
@@ -114,7 +116,7 @@ $(ECO)/afd_top/inputs.sha256: $(ECO_TOP_ROUND0) FORCE
 
 $(ECO_TOP)/afd_top.odb $(ECO_TOP_DEF) $(ECO_TOP_NETLIST) $(ECO_TOP)/afd_top.spef &: $(ECO)/afd_top/inputs.sha256
 	@mkdir -p $(ECO_TOP)
-	@for file in odb def v spef; do cp $(ECO_TOP_LAST)/afd_top.$$file $(ECO_TOP)/; done
+	@for file in odb def v spef; do $(call copy_changed,$(ECO_TOP_LAST)/afd_top.$$file,$(ECO_TOP)/afd_top.$$file); done
 	@echo "afd_top at 900 MHz: database of $(ECO_TOP_LAST)"
 
 $(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_LEF) scripts/merge_gds.py

@@ -7,12 +7,14 @@ def = "build/eco/afd_top/final/afd_top.def"
 gds = "build/eco/afd_top/final/afd_top.gds"
 
 # SLICE VIEWS
-# The views and GDS of the slice's 900 MHz revision.
+# The views and GDS of the slice's 900 MHz revision. Both revisions of the
+# slice have the same GDS, so the run whose verdict counts is named.
 [[macro]]
 name = "afd_slice"
 lef = "build/eco/afd_slice/views/afd_slice.lef"
 gds = "build/eco/afd_slice/final/afd_slice.gds"
 lib = { slow = "build/eco/afd_slice/views/afd_slice_SS.lib", typical = "build/eco/afd_slice/views/afd_slice_TT.lib", fast = "build/eco/afd_slice/views/afd_slice_FF.lib" }
+report = "build/signoff/afd_slice_eco/report.json"
 
 # MODES
 # The functional constraints are the base's with the 900 MHz patch applied.
