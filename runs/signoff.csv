@@ -13,6 +13,20 @@ afd_slice,setup_slack_ns,0.059523
 afd_slice,synth_cells,10940
 afd_slice,timed_endpoints,15282
 afd_slice,wire_length_um,113219
+afd_slice_eco,bench_decision_rate_pct,100
+afd_slice_eco,bench_latency_cycles,12
+afd_slice_eco,cell_area_um2,2040.28
+afd_slice_eco,core_area_um2,9972.72
+afd_slice_eco,die_area_um2,10721.5
+afd_slice_eco,excepted_endpoints,0
+afd_slice_eco,exceptions,4
+afd_slice_eco,hold_slack_ns,0.006427
+afd_slice_eco,period_ns,1.111
+afd_slice_eco,power_mw,96.1446
+afd_slice_eco,setup_slack_ns,0.021523
+afd_slice_eco,synth_cells,10940
+afd_slice_eco,timed_endpoints,15282
+afd_slice_eco,wire_length_um,113219
 afd_top,bench_decision_rate_pct,100
 afd_top,bench_latency_cycles,12
 afd_top,cell_area_um2,3931.92
@@ -23,7 +37,7 @@ afd_top,exceptions,18
 afd_top,hold_slack_ns,0.013451
 afd_top,max_delays_ns,3.649
 afd_top,period_ns,1.149
-afd_top,power_mw,760.432
+afd_top,power_mw,8.89567
 afd_top,setup_slack_ns,0.085314
 afd_top,synth_cells,17721
 afd_top,timed_endpoints,29076
