@@ -6,4 +6,4 @@ prove_netlists = mkdir -p $(dir $(6)) && \
 	$(EQUIV_TOOL) $$(realpath $(2)) $$(realpath $(3)) --top $(1) --paired $(foreach clock,$(4),--clock $(clock)) \
 	$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS) $(5),--lib $$(realpath $(lib))) --threads $(TOOL_THREADS) --wall $(EQUIV_BUDGET_S) \
 	--report $$(realpath $(dir $(6)))/$(notdir $(6:.log=.json)) --log $$(realpath $(dir $(6)))/$(notdir $(6)) > $(6:.log=.out) 2>&1 || { tail -5 $(6:.log=.out); exit 1; }; \
-	grep -m1 -E '^(EQUIVALENT|NOT EQUIVALENT)' $(6:.log=.out)
+	grep -m1 -E '^(EQUIVALENT|NOT-EQUIVALENT)' $(6:.log=.out)
