@@ -248,7 +248,7 @@ signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
 	$(MAKE) check-routed-eco || failed="$$failed check-routed-eco"; \
 	$(MAKE) routed-simulations-eco || failed="$$failed routed-simulations-eco"; \
 	$(MAKE) check-frozen check-frozen-bad || failed="$$failed check-frozen"; \
-	$(MAKE) equiv-eco || failed="$$failed equiv-eco"; \
+	$(MAKE) equiv-eco equiv-eco-bad || failed="$$failed equiv-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff fails:$$failed"; exit 1; fi
 
 FORCE:

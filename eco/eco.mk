@@ -142,14 +142,17 @@ base-classes:
 
 # FROZEN MACROS AND GRID
 # Sign-off's frozen check covers ports, logic, clock tree, pins and outline.
-# Macro placement and the power grid are compared here, base against revision.
+# Macro placement, the power grid and the slice's abstract are compared here,
+# base against revision.
 check_frozen = tclsh scripts/check_frozen.tcl $(1) $(2) $(3) "$(4)" > $(CHECKS)/frozen_$(1)$(5).log 2>&1
 
 .PHONY: check-frozen check-frozen-bad
 
-check-frozen: $(ECO_SLICE_DEF) $(ECO_TOP_DEF)
+check-frozen: $(ECO_SLICE_DEF) $(ECO_TOP_DEF) $(ECO_SLICE_LEF)
 	@mkdir -p $(CHECKS)
 	@failed=; \
+	if cmp -s $(SLICE_LEF) $(ECO_SLICE_LEF); then echo "check_frozen: the slice's LEF equals the base's"; \
+	else echo "FAIL: the slice's LEF differs from the base's"; failed=1; fi; \
 	$(call check_frozen,afd_slice,$(SLICE_ROUTED_DEF),$(ECO_SLICE_DEF),fakeregfile_*,) || failed=1; \
 	$(call check_frozen,afd_top,$(TOP_ROUTED_DEF),$(ECO_TOP_DEF),afd_slice fakeregfile_*,) || failed=1; \
 	cat $(CHECKS)/frozen_afd_slice.log $(CHECKS)/frozen_afd_top.log; \
@@ -202,3 +205,18 @@ routed-simulations-eco: $(ECO_SLICE_NETLIST) $(ECO_TOP_NETLIST)
 	@$(MAKE) --no-print-directory scan-shift-slice scan-shift-top reset-x-placed \
 		SLICE_PLACED_NETLIST=$(ECO_SLICE_NETLIST) TOP_PLACED_NETLIST=$(ECO_TOP_NETLIST) \
 		SCAN_SHIFT=$(ECO)/scan_shift RESET_X=$(ECO)/reset_x -o $(ECO_SLICE_NETLIST) -o $(ECO_TOP_NETLIST)
+
+# The proof must refuse a copy of the revision's slice with its first RVT
+# AND2x2 turned into an OR2x2.
+ECO_EQUIV_BAD := $(ECO)/equiv_bad/afd_slice.v
+
+.PHONY: equiv-eco-bad
+
+equiv-eco-bad: $(ECO_SLICE_NETLIST)
+	@mkdir -p $(dir $(ECO_EQUIV_BAD))
+	@awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1 } { print } \
+		END { if (!done) exit 1 }' $(ECO_SLICE_NETLIST) > $(ECO_EQUIV_BAD)
+	@if ( $(call prove_netlists,afd_slice,$(SLICE_FINAL_NETLIST),$(ECO_EQUIV_BAD),clk,,$(ECO)/equiv_bad/afd_slice.log) ) > /dev/null; then \
+		echo "the proof passed $(ECO_EQUIV_BAD)"; exit 1; fi
+	@grep -q '^NOT-EQUIVALENT' $(ECO)/equiv_bad/afd_slice.out
+	@echo "the proof refused $(ECO_EQUIV_BAD), as it should"
