@@ -5,12 +5,43 @@ Spree-AFD is delivered as one hard block, ``afd_top``, that contains eight
 hardened ``afd_slice`` partitions and 96 ``fakeregfile`` macros. These notes say
 what the chip needs to provide and what it gets back.
 
+Revisions
+---------
+
+Two revisions ship. They have the same netlist, placement, routing and GDS,
+because the 900 MHz revision's timing already held on the base's routed
+databases and its ECO took no round (``runs/eco.rst``). They differ in the
+clock they are signed off at and in their constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``clk``
+     - use
+     - constraints
+   * - base
+     - 870 MHz (1.149 ns)
+     - the current pipe clock
+     - ``constraints/``
+   * - ECO
+     - 900 MHz (1.111 ns)
+     - once the pipe clock rises for the next stepping
+     - ``constraints/`` with ``eco/afd_900mhz.patch``
+
+The ECO revision's sign-off passes every check but the frozen comparison,
+which the sign-off command cannot make on a layout equal to its start. The
+README lists this as open.
+
 Clocks and resets
 -----------------
 
 - ``clk`` is the pipe clock, 870 MHz for the base and 900 MHz for the ECO
   revision. ``hclk`` is the fabric clock, 400 MHz. They are asynchronous, and
   the block contains every crossing between them.
+- Balance the chip's clocks to the block's insertion delay, from its clock pin
+  to its registers, below. The slices' registers lie within 26 ps of the top's
+  mean at every corner.
 - ``rst_n`` may be asserted at any time for at least 8 ``clk`` cycles. It is
   synchronized inside. After it the block ignores descriptors for about 70
   cycles while the slices sweep their tables, and ``dec<p>_valid`` stays low
@@ -22,6 +53,29 @@ Clocks and resets
   counting through ``hresetn``, and software must commit again after
   ``rst_n``.
 
+.. list-table:: Insertion delay from the pin to the registers (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean of the top's registers
+     - 349
+     - 259
+     - 208
+   * - ``clk``, all registers, slices included
+     - 318 to 369
+     - 241 to 279
+     - 197 to 231
+   * - ``hclk``
+     - 173 to 180
+     - 125 to 133
+     - 97 to 106
+
+These come from the top's sign-off run and the flat timing of both levels
+(``runs/signoff.rst``).
+
 Data paths
 ----------
 
@@ -31,9 +85,12 @@ Data paths
 - The buffer manager offers queue depths on ``depth_*`` with valid/ready. The
   block asks for at most one sample a cycle during a sweep, and a sweep needs
   every one of the 512 queues once per interval.
-- Port timing budgets: descriptors 40% and decisions 45% of the ``clk`` period
-  outside the block, the depth stream 55%, AHB-Lite 50% of the ``hclk``
-  period. Inputs are expected from a register near the block edge.
+- Port timing budgets are shares of the ``clk`` period outside the block, so
+  they scale with the revision: descriptors 40% (460 ps at 870 MHz, 444 ps at
+  900 MHz), decisions 45% (517 and 500 ps), the depth stream 55% (632 and
+  611 ps), AHB-Lite 50% of the ``hclk`` period (1,250 ps). They count from the
+  mean clock arrival at the block's registers, and inputs are expected from a
+  register near the block edge. Hold is met with 0 ps outside.
 
 Software
 --------
@@ -57,13 +114,21 @@ Physical
 - Descriptors and decisions are on the south edge in pipe order, the depth
   stream on the west, AHB-Lite, clocks, resets and test on the north.
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
-- Scan: 36 chains, 32 of them in the slices. Shift at 100 MHz with
-  ``scan_en`` and ``test_mode`` high.
+- Static IR drop: the specification's 3% per rail is shared out as 1.0% for
+  the top's grid and 2.0% for each slice's. The top measured 0.35% on VDD and
+  0.41% on VSS, the slice 0.99% at 870 MHz and 1.02% at 900 MHz, so the chip's
+  grid above M7 has about 1.6% left.
+- Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
+  and 4 in the top (1,634, 1,634, 1,635 and 1,536). Chain 35 is clocked by
+  ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
+  ``test_mode`` high. In functional mode both are held low.
 
 Hand-off views
 --------------
 
-``make gds slice-views`` builds the hand-off views of the 870 MHz revision:
+``make handoff`` gathers both revisions under ``build/handoff/REVISION/LEVEL``
+after ``make signoff``, with ``manifest.tsv`` naming each file's checksum and
+the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +136,20 @@ Hand-off views
    * - view
      - ``afd_slice``
      - ``afd_top``
-   * - GDS
-     - ``build/afd_slice/final/afd_slice.gds``
-     - ``build/afd_top/final/afd_top.gds``, with the slices merged
-   * - netlist, SPEF, SDC
-     - ``build/afd_slice/final/``
-     - ``build/afd_top/final/``
-   * - LEF
-     - ``build/afd_slice/views/afd_slice.lef``
-     - not built
-   * - Liberty at SS, TT and FF
-     - ``build/afd_slice/views/``
+   * - routed database (the router's ``.odb`` and DEF), netlist, GDS
+     - yes
+     - yes, with the slices merged into the GDS
+   * - SPEF at SS, TT and FF
+     - from the sign-off's extraction
+     - from the sign-off's extraction, top level only
+   * - SDC of ``func`` and ``shift``
+     - as the sign-off read them at SS
+     - as the sign-off read them at SS
+   * - LEF, Liberty at SS, TT and FF
+     - yes, written one corner a session
      - not built
 
-The views of the 900 MHz revision come with its timing ECO, which is not built
-yet.
+The written SDC has the port delays resolved against a register's clock pin
+(``-reference_pin``), which keeps them at the mean clock arrival at every
+corner. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level are equal.

@@ -189,8 +189,111 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0
      - as top-signoff-2
      - 210190d
-
+   * - slice-signoff-final
+     - afd_slice
+     - full sign-off run on the final limits, SIGNOFF PASS
+     - +59.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - 10,721.5 um2 die, 53.87%, IR drop 0.99%
+     - ec013d0
+   * - top-signoff-final
+     - afd_top
+     - full sign-off run on the final limits, 28 checks pass, levels fails on the
+       900 MHz slice run that shares the slice's GDS
+     - +85.3
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - 179,509.9 um2 die, 51.18%, IR drop 0.41%
+     - ec013d0
+   * - flat-timing-3
+     - both
+     - flat timing of the final runs, six modes and corners
+     - +59.5
+     - 0
+     - +13.4 (FF)
+     - 
+     - 
+     - 
+     - ec013d0
+   * - eco-round0-slice
+     - afd_slice
+     - 900 MHz round 0, timing only, meets
+     - +21.5
+     - 0
+     - +6.4 (FF)
+     - 
+     - 
+     - 0 of 12,890 instances changed
+     - 1067414
+   * - eco-round0-top
+     - afd_top
+     - 900 MHz round 0 with the slice's 900 MHz views, timing only, meets
+     - +47.3
+     - 0
+     - +13.5 (FF)
+     - 
+     - 
+     - 0 of 24,183 instances changed
+     - 1067414
+   * - slice-eco-signoff
+     - afd_slice
+     - full sign-off run of the 900 MHz revision, SIGNOFF OPEN on the frozen
+       check's ``tool:`` rows
+     - +21.5
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - IR drop 1.02%
+     - 1067414
+   * - top-eco-signoff
+     - afd_top
+     - full sign-off run of the 900 MHz revision, SIGNOFF OPEN on the frozen
+       check's ``tool:`` rows and on the slice's open run
+     - +47.3
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - IR drop 0.43% with the slices' power
+     - 1067414
+   * - flat-timing-eco
+     - both
+     - flat timing of the 900 MHz runs, six modes and corners
+     - +21.5
+     - 0
+     - +13.4 (FF)
+     - 
+     - 
+     - 
+     - 1067414
+   * - drc-seed7-slice
+     - afd_slice
+     - DRC alone on the final GDS with ``--seed 7``, 36 other windows of 126
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the kit's stock markers
+     - 
+     - 1067414
+   * - drc-seed7-top
+     - afd_top
+     - DRC alone on the final GDS with ``--seed 7``, 372 other windows of 1,860
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the kit's stock markers
+     - 
+     - 1067414
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
 ``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both
-levels and flat timing).
+levels, flat timing and the worst paths by class), ``eco.rst`` (the 900 MHz
+timing ECO).

@@ -236,3 +236,193 @@ An earlier flat run, on the top build before the second hold pass, missed hold
 by 7.7 ps at FF on ``depth_value[7]``, worse than the top's own view because the
 port delays count from the mean clock arrival over all registers and the slices'
 registers were clocked up to 19 ps before the top's.
+
+Final limits
+------------
+
+The specification's limits gained the outline as a goal on die area (slice at
+most 10,722 um2, top at most 179,510 um2), and the slice's cell ceiling fell to
+22,000. Both levels were run again in full on the same routed databases (layout
+scripts of commit 016edd8), with ``--record``:
+
+- ``afd_slice``: SIGNOFF PASS, 28 checks passed. Die area 10,721.5 um2, setup
+  +59.5 ps at SS, hold +6.4 ps at FF, 10,934 logic cells against the ceiling of
+  22,000.
+- ``afd_top``: 28 checks passed, die area 179,509.9 um2, setup +85.3 ps, hold
+  +13.5 ps, and one failure::
+
+     FAIL  levels       0 of 1 items passed, 0 s
+           fail afd_slice: build/signoff/afd_slice_eco/report.json says FAIL
+
+  The slice's 900 MHz revision has the same GDS as the base (see ``eco.rst``),
+  and the levels check took the newer of the two runs with that GDS, which had
+  failed at that time. The top's configuration now names the slice's run
+  (``report`` under its ``[[macro]]``), and the levels check alone then passes.
+  The release run below repeats both levels in full.
+
+Flat timing (``make flat-timing``) on these runs gives the figures of the table
+above, unchanged: +59.5 ps setup at SS and +13.4 ps hold at FF. ``make
+check-routed`` and the routed scan shift and four-state reset simulations
+pass.
+
+Worst paths by class
+--------------------
+
+``make base-classes`` times each level's routed base at 870 MHz with its
+sign-off parasitics, one session per mode and corner, and sorts every
+endpoint's worst path into a class (``runs/eco.rst`` lists the classes). Its
+worst figures equal the sign-off's at both levels. Setup at SS, hold at FF, in
+ps:
+
+.. list-table:: afd_slice
+   :header-rows: 1
+
+   * - class
+     - setup
+     - worst setup path
+     - hold
+     - worst hold path
+   * - multiply and compare
+     - +59.5
+     - ``u_decide.draw_line[88]`` to ``u_decide.product_high8[21]``
+     - +21.9
+     - ``u_decide.share8[1]`` to ``u_decide.share9[1]``
+   * - sketch loop into the register-file write pins
+     - +165.6
+     - ``u_row[4].u_sketch.forward1[0]`` to ``u_sram_high`` ``wdata_in[27]``
+     - +22.9
+     - ``u_row[1].u_sketch.units4[8]`` to ``u_sram_low`` ``wdata_in[24]``
+   * - register-file read and address
+     - +559.6
+     - ``u_tables.write_state2[11]`` to the state table's ``wdata_in[11]``
+     - +15.5
+     - ``u_input.queue[3]`` to the fair table's ``raddr_in[3]``
+   * - other (hash, minimum, stages)
+     - +78.0
+     - ``u_minimum.carried[2]`` to ``u_minimum.estimate[2]``
+     - +17.4
+     - ``u_row[2].u_sketch.units3[6]`` to ``units4[6]``
+   * - ports
+     - +171.4
+     - ``ctl_read_queue[2]`` to ``u_tables.read_queue1[2]``
+     - +6.4
+     - ``ctl_write_fair[3]`` to ``u_tables.write_fair1[3]``
+   * - scan inputs, functional mode
+     - +588.2
+     - 
+     - +8.9
+     - ``scan_in[2]`` to ``u_row[3].u_sketch.forward2[5]``
+   * - shift mode
+     - +6320.3
+     - 
+     - +6.4
+     - ``ctl_write_fair[3]`` to ``u_tables.write_fair1[3]``
+
+The multiply and compare limits the slice's setup::
+
+   Startpoint: u_decide.draw_line[88]$_DFF_P_
+   Endpoint: u_decide.product_high8[21]$_DFF_P_
+                         186.0  186.0   clock network delay (propagated)
+                               1200.3   data arrival time
+                         153.4 1302.4   clock network delay (propagated)
+                         -34.5 1267.9   clock uncertainty
+                          22.2 1290.1   clock reconvergence pessimism
+                         -30.2 1259.9   library setup time
+                                 59.5   slack (MET)
+
+Its hold is limited by the controller's write ports, whose minimum input delay
+is 0 at the slice alone. Inside the top, flat timing gives the slices +13.4 ps.
+
+.. list-table:: afd_top
+   :header-rows: 1
+
+   * - class
+     - setup
+     - worst setup path
+     - hold
+     - worst hold path
+   * - controller (core clock)
+     - +85.3
+     - ``u_step.error_before[18]`` to ``u_step.part_b_high[28]``
+     - +17.2
+     - ``u_core_reset.stage[0]`` to ``stage[1]``
+   * - write-back and read return, slices 6 and 7
+     - +351.6
+     - ``u_bus.g_pair[3].write_pipe[0][39]`` to ``u_slice7/ctl_write_state[39]``
+     - +64.6
+     - ``u_slice6/ctl_state_data[6]`` to ``u_bus.return_chain[138]``
+   * - write-back and read return, slices 0 to 5
+     - +307.9
+     - ``u_bus.g_pair[0].write_pipe[3][28]`` to ``u_slice0/ctl_write_state[28]``
+     - +46.6
+     - ``u_slice5/ctl_state_data[4]`` to ``u_bus.return_chain[92]``
+   * - fabric clock registers
+     - +2197.5
+     - ``u_ahb_registers.registers[384]`` to ``u_commit_cdc.hold[384]``
+     - +26.1
+     - ``u_core_reset_fabric.meta`` to ``q``
+   * - ports
+     - +187.7
+     - ``depth_value[11]`` to ``u_sweep.sample_depth[11]``
+     - +14.9
+     - ``depth_queue[4]`` to ``u_sweep.sample_queue[4]``
+   * - crossings
+     - +941.6
+     - ``u_commit_cdc.hold[335]`` to ``u_config.shadow[335]``
+     - 
+     - no hold check
+   * - scan inputs, functional mode
+     - +449.9
+     - ``scan_in[33]`` to ``u_config.active[167]``
+     - +13.5
+     - ``u_commit_cdc.hold[360]`` to ``u_ahb_slave.data_address[6]``
+   * - shift mode
+     - +980.0
+     - 
+     - +14.2
+     - 
+
+The controller's PI step limits the top's setup::
+
+   Startpoint: u_step.error_before[18]$_DFF_P_
+   Endpoint: u_step.part_b_high[28]$_DFF_P_
+                         366.5  366.5   clock network delay (propagated)
+                               1357.8   data arrival time
+                         317.3 1466.3   clock network delay (propagated)
+                         -34.5 1431.8   clock uncertainty
+                          42.2 1474.0   clock reconvergence pessimism
+                         -30.8 1443.1   library setup time
+                                 85.3   slack (MET)
+
+The sketch loop, which the specification expected to be the hardest path, keeps
++165.6 ps, and the write-back to the slices beside the keep-out +351.6 ps.
+
+DRC on other windows
+--------------------
+
+The kit's deck checks a fifth of each die's windows of 10 um, drawn by the
+run. Each final GDS (the two revisions share them) was checked once more with
+another draw (``signoff run --only drc --seed 7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - markers beyond the kit's stock ones
+     - stock markers
+     - run time
+   * - afd_slice
+     - 36 of 126
+     - 0
+     - 12,176 (12,013 in the first draw)
+     - 7 minutes at 3 cores
+   * - afd_top
+     - 372 of 1,860
+     - 0
+     - 127,715 (127,426 in the first draw)
+     - 44 minutes at 5 cores
+
+Together with the first draws, at most 72 of the slice's 126 windows and at most 744 of
+the top's 1,860 have been checked, so most of each die has still not been
+seen by the deck.

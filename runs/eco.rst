@@ -1,0 +1,252 @@
+900 MHz timing ECO
+==================
+
+The second revision takes the signed-off routed databases of the base from
+1.149 ns to 1.111 ns. RTL, floorplan, pins, macros, clock tree and grid are
+frozen, and at most 4% of a level's instances may be added, resized or moved
+over all rounds.
+
+Method
+------
+
+- The revision's constraints are the base's with ``eco/afd_900mhz.patch``
+  applied to a copy in ``build/eco/constraints``. The patch sets the core period
+  to 1111 ps. Port budgets are set as shares of the period, so they follow it.
+  The setup uncertainty stays at 34.5 ps. The specification's clock entry for
+  each level (1.149 ns, 34.5 ps) is the first that sign-off matches, so its
+  constraint check wants at least 34.5 ps here too. That is 1.2 ps more than 3%
+  of 1.111 ns, so every setup slack below is 1.2 ps worse than with 33.3 ps.
+- Each round starts with a timing report (``eco/timing.tcl``) in the open
+  timer: the round's routed netlist, the parasitics that sign-off extracted from
+  it, the revision's constraints, one session for each mode at SS and at FF.
+  Every endpoint's worst path is sorted into a class by its ends
+  (``eco/classes.tcl``), and ``eco/summary.tcl`` gives WNS, TNS and the failing
+  endpoints per class. On the base at 1.149 ns these reports give exactly the
+  sign-off's worst setup and hold slack at both levels.
+- The budget counts every instance of the routed base but fillers and tap
+  cells (the kit's end caps are tap cells), so the register files and, at the
+  top, the eight slices are in it: 12,890 instances in the slice (4% is 515) and
+  24,183 at the top (967).
+- A level that meets 1.111 ns at SS and hold at FF in both modes, alone and
+  flat, takes no further round. Its revision's database is then the last
+  round's, here the base's (``ECO_SLICE_ROUNDS`` and ``ECO_TOP_ROUNDS`` in
+  ``eco/eco.mk`` are empty).
+
+Classes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths
+   * - ``sketch_loop``
+     - into the write data and mask pins of the sketch's 128x64 register
+       files: read data, counter select, bypass, add and saturate
+   * - ``register_files``
+     - from a register file's read data, or into its address, enable or the
+       tables' write pins
+   * - ``multiply_compare``
+     - into the share scaling (``u_share``) and the drop decision's multiply and
+       compare (``u_decide``)
+   * - ``other``
+     - the rest of the slice: hashing, row minimum, input and output stages
+   * - ``slices_0_5``, ``slices_6_7``
+     - the top's paths to or from a slice's pins: the controller's write-back
+       and the read return, split off for the two slices beside the keep-out
+   * - ``controller``
+     - the top's own core-clock registers (sweep, PI step, bus, counters)
+   * - ``fabric``
+     - the top's ``hclk`` registers (AHB-Lite slave and registers)
+   * - ``ports``
+     - from an input port or to an output port
+   * - ``crossings``
+     - between ``clk`` and ``hclk``, bounded by ``set_max_delay``
+   * - ``scan``
+     - into a scan input (``SI``) in functional mode; in shift mode every path
+       is scan (``scan (shift)``)
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold WNS FF (ps)
+     - failing endpoints
+     - added
+     - resized
+     - moved
+     - changed in total
+     - share of the 4% budget
+     - what the round did
+   * - 0
+     - +21.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 12,890
+     - 0 of 515
+     - timing only: the routed base meets 1.111 ns, so no round follows
+
+Round 0 by class (``build/eco/afd_slice/round0/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    multiply_compare         384       21.5        0.0        0        21.9
+    other                   2451       40.0        0.0        0        17.4
+    ports                    247      156.2        0.0        0         6.4
+    register_files           254      521.6        0.0        0        15.5
+    scan                    3025      561.6        0.0        0         8.9
+    sketch_loop             1280      127.6        0.0        0        22.9
+    scan (shift)            7641     6320.3        0.0        0         6.4
+
+The multiply and compare limits the slice, as at 870 MHz. Its worst path runs
+from the random draw's register through the partial-product adders of the
+decision's multiply::
+
+    Startpoint: u_decide.draw_line[88]$_DFF_P_
+    Endpoint: u_decide.product_high8[21]$_DFF_P_
+                          186.0  186.0   clock network delay (propagated)
+                                 1200.3   data arrival time
+                          153.4 1264.4   clock network delay (propagated)
+                          -34.5 1229.9   clock uncertainty
+                           22.2 1252.1   clock reconvergence pessimism
+                          -30.2 1221.9   library setup time
+                                   21.5   slack (MET)
+
+Synthesis aimed at 1,111 ps from the start (``SYNTH_AIM`` in ``tools/``), so
+the base was built with this margin. The worst hold path is a port path,
+``ctl_write_fair[3]`` into ``u_tables.write_fair1[3]``, with the input's
+minimum delay at 0. In the flat timing of the top, where the controller's
+register drives that pin through the top's wires, the slices' worst hold is
++13.4 ps.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold WNS FF (ps)
+     - failing endpoints
+     - added
+     - resized
+     - moved
+     - changed in total
+     - share of the 4% budget
+     - what the round did
+   * - 0
+     - +47.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 24,183
+     - 0 of 967
+     - timing only, with the slice's 900 MHz views: the routed base meets
+       1.111 ns, so no round follows
+
+Round 0 by class (``build/eco/afd_top/round0/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4728       47.3        0.0        0        17.2
+    crossings               1057      903.6        0.0        0           -
+    fabric                   467     2197.5        0.0        0        26.1
+    ports                   2062      170.6        0.0        0        14.9
+    scan                    6439      423.3        0.0        0        13.5
+    slices_0_5               621      269.9        0.0        0        46.6
+    slices_6_7               216      313.6        0.0        0        64.6
+    scan (shift)            8864      980.0        0.0        0        14.2
+
+The controller's PI step limits the top. The write-back to slices 6 and 7,
+beside the keep-out, keeps 313.6 ps, because it leaves a pipeline register of
+the bus (``u_bus.g_pair[3].write_pipe``) and goes straight to the slice's pins::
+
+    Startpoint: u_step.error_before[18]$_DFF_P_
+    Endpoint: u_step.part_b_high[28]$_DFF_P_
+                          366.5  366.5   clock network delay (propagated)
+                                 1357.8   data arrival time
+                          317.3 1428.3   clock network delay (propagated)
+                          -34.5 1393.8   clock uncertainty
+                           42.2 1436.0   clock reconvergence pessimism
+                          -30.8 1405.1   library setup time
+                                   47.3   slack (MET)
+
+Sign-off of the revision
+------------------------
+
+Each revision has its own configuration (``signoff/afd_slice_eco.toml``,
+``signoff/afd_top_eco.toml``) with the base's limits, the patched constraints,
+the workload run at 1.111 ns, a ``[frozen]`` table on the base's routed DEF
+(ports, logic, clock tree, pins, pin order and outline) and a goal of at most
+4% changed instances. The top reads the slice revision's views and GDS.
+
+Both full runs pass every check but two, and stand at SIGNOFF OPEN::
+
+   OPEN  frozen       0 of 1 items passed, 6 s
+         error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        4 of 5 items passed, 0 s
+         error eco_changed_cells: this run measured no figure cells_added; ...
+   SIGNOFF OPEN afd_slice_eco (not signed off): 27 passed; open: frozen, goals
+
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail afd_slice: build/signoff/afd_slice_eco/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN afd_top_eco (not signed off): 27 passed; open: frozen, levels, goals
+
+The frozen check refuses a layout equal to its start, and the changed-cell
+figures come only from that check. No round changed a cell, so both items
+stand in ``signoff/pending`` as ``tool:`` rows, and the project's own checks
+stand in for them:
+
+- ``make check-frozen`` compares each revision's DEF with its base's: every
+  macro's place and orientation, every line of the supply nets, every
+  instance's cell and place, and the slice's LEF. It counts 0 instances added,
+  resized or moved at both levels, and it refuses a copy with one register file
+  moved by a track and one grid via stack dropped (``make check-frozen-bad``).
+- ``make equiv-eco`` proves each revision's routed netlist equal to its base's,
+  register by register and in every mode, with the register files and the
+  slices compared at their pins (``EQUIVALENT (mode strict)`` at both levels).
+  The same proof refuses a copy of the slice with one AND2 turned into an OR2
+  (``make equiv-eco-bad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - afd_slice
+     - afd_top
+   * - setup slack, SS
+     - +21.5 ps
+     - +47.3 ps
+   * - hold slack, FF
+     - +6.4 ps
+     - +13.5 ps
+   * - power, workload at 1.111 ns
+     - 96.1 mW (93.9 at 1.149 ns)
+     - 778.3 mW, the slices included
+   * - IR drop
+     - 1.02% (share 2.0%)
+     - 0.43% (share 1.0%)
+   * - clock skew, port skew
+     - 13.7 ps, 7.8 ps
+     - 31.9 ps, 19.8 ps
+   * - DRC markers beyond the kit's stock ones
+     - 0
+     - 0
+
+Flat timing at 1.111 ns (``make flat-timing-eco``) passes in every mode and
+corner: setup +21.5 ps at SS (a path inside the slices), hold +13.4 ps at FF,
+and +262.6 ps setup across the slice boundary. The routed floorplan checks and
+the routed scan shift (36 chains) and four-state reset simulations pass on the
+revision's netlists.

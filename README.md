@@ -13,66 +13,79 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Both levels give SIGNOFF PASS at 870 MHz in their last full runs, and flat
-timing across the hierarchy passes in every mode and corner. The 900 MHz timing
-ECO has not started (see Status).
+Release 1.0 holds two revisions of the same routed block: the base, signed off
+at 870 MHz, and the 900 MHz timing ECO revision. The base's routed databases
+already meet 1.111 ns, so the ECO took no round and both revisions share one
+netlist, layout and GDS. Both base levels give SIGNOFF PASS. The ECO levels pass
+every check but the sign-off's frozen comparison, which refuses a layout equal
+to its start, so they stand at SIGNOFF OPEN and are not signed off by the
+command (see Release 1.0).
 
 ## Targets and results
 
-Figures come from the sign-off runs and the project's own checks at the commit
-named in `runs/runs.rst`, at SS with 5% OCV and 3% setup uncertainty, hold also
-at FF. Figures that involve the register files rest on their typical-only view
-and are estimates.
+Figures are at SS with 5% OCV and 3% setup uncertainty, hold also at FF, from
+the runs named in the last column (`runs/runs.rst` gives each run's commit).
+Figures that involve the register files rest on their typical-only view and are
+estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| decisions per cycle and slice | 100% | 100% | slice and top bench, `workload` |
-| descriptor to decision | at most 12 cycles | 12 | slice and top bench, `workload` |
-| core clock, base, slice | 1.149 ns | setup +59.5 ps (SS), hold +6.4 ps (FF) | `slice-signoff` |
-| core clock, base, top | 1.149 ns | setup +85.3 ps (SS), hold +13.5 ps (FF) | `top-signoff-2` |
-| flat timing across the hierarchy | 1.149 ns | setup +59.5 ps (SS), hold +13.4 ps (FF), every mode and corner | `flat-timing-2` (`runs/signoff.rst`) |
-| fabric clock | 2.5 ns | met in every mode and corner | `top-signoff-2` |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% on VSS and 0.35% on VDD (share 1.0%) | `slice-signoff`, `top-signoff-2` |
-| slice utilization | 53% | 53.87% | `slice-signoff`, `make check-routed` |
-| channels between slices | at most 12 um | 10.368 um | `make check-routed` |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | `make check-routed` |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | `top-route` |
-| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | `make check-routed` |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | `make check-routed` |
-| slice size | about 26,000 cells | 10,934 logic cells at ROWS = 5 | `slice-signoff`, `runs/rows.rst` |
-| block size | about 224,000 cells | 114,581 cells, 96 register files | `top-place-compact` |
-| core clock after ECO | 1.111 ns | not started | |
+| target | specification | base (870 MHz) | ECO (900 MHz) | run |
+|---|---|---|---|---|
+| decisions per cycle and slice | 100% | 100% | 100% | bench `workload`, every sign-off run |
+| descriptor to decision | at most 12 cycles | 12 | 12 | bench `workload`, every sign-off run |
+| core clock, slice | 1.149 ns, then 1.111 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | `slice-signoff-final`, `slice-eco-signoff` |
+| core clock, top | 1.149 ns, then 1.111 ns | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | `top-signoff-final`, `top-eco-signoff` |
+| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | `flat-timing-3`, `flat-timing-eco` |
+| fabric clock | 2.5 ns | met in every mode and corner | met | top sign-off runs |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | sign-off runs |
+| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top) | `eco-round0-slice`, `eco-round0-top`, `make check-frozen` |
+| slice utilization | 53% | 53.87% | same layout | `slice-signoff-final`, `make check-routed` |
+| channels between slices | at most 12 um | 10.368 um | same layout | `make check-routed` |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | `make check-routed` |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | sign-off runs |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | `top-signoff-final` |
+| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | `make check-routed` |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | `make check-routed` |
+| slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | `slice-signoff-final`, `runs/rows.rst` |
+| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | `top-signoff-final` (`all_levels_cells`) |
 
-## Status
+## Release 1.0
+
+Release 1.0 contains the RTL, testbenches, constraints, layout scripts and
+sign-off configurations of both levels, the 900 MHz ECO as a constraint patch
+and its round-0 stage in `eco/`, and `make handoff`, which gathers both
+revisions' routed databases, GDS, netlists, SPEF, SDC and the slice's LEF and
+Liberty with a manifest.
 
 Closed:
 
-- Specification, interface, integration notes and the design review table in
-  `doc/`, with every finding of both reviews covered by a named run.
-- Full RTL of both levels at ROWS = 5, with the reference model in `tb/`.
-- Slice and top testbenches, self-checking against the model: sustained workload,
-  a directed run for each review finding, resets alone and together at minimum
-  length. Mutants: slice 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20.
-  Coverage: slice 100% of lines and branches, top 100% and 99%.
-- Constraints by mode, synthesis, floorplan, power grid, scan, clock trees,
-  routing and GDS of both levels; the slice's LEF and Liberty at SS, TT and FF.
-- Full sign-off runs: SIGNOFF PASS for the slice and for the top, DRC and
-  static IR drop included.
-- Equivalence of the placed slice (with its chains) with the RTL; four-state
-  reset simulation and scan shift simulation on the RTL and the routed netlists
-  of both levels; flat timing; routed floorplan checks.
-- The top's M7 grid, aligned to the slices, brought its drop from 1.87% to
-  0.41% (`runs/signoff.rst`).
-- `make signoff` from a clean clone: SIGNOFF PASS at both levels, and every
-  project check of the routed levels passes (`runs/signoff.rst`).
+- Both levels at 870 MHz on the final limits, die area included: SIGNOFF PASS.
+- The 900 MHz revision: round 0 meets 1.111 ns at both levels, alone and
+  flat, in every mode at SS and FF, so no ECO round was needed; its netlists
+  are proved equal to the base's, and the routed scan shift and four-state
+  reset simulations pass on them.
+- Project checks of both revisions: flat timing, routed floorplan targets,
+  scan shift, four-state reset, and the comparison of macros, power grid and
+  instances with the base (`make check-frozen`, seen to refuse a damaged copy).
+- DRC once more on each final GDS with another draw of windows (`--seed 7`):
+  no marker beyond the kit's stock ones (`runs/signoff.rst`).
 
 Open:
 
-- Hold margins are thin at FF: +6.4 ps in the slice, +13.5 ps at the top.
-- The 900 MHz timing ECO and its hand-off views.
-- The slice is below its size estimate even at the largest allowed ROWS
+- The ECO revision is not signed off by the command. Its frozen check refuses
+  a layout equal to its start ("frozen.start is the final layout itself"), and
+  the goal on changed cells needs that check's figures. Both stand in
+  `signoff/pending` as `tool:` rows, and `make check-frozen` and `make
+  equiv-eco` stand in for them. `signoff run --release` therefore fails on the
+  two ECO configurations.
+- Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
+  input ports, with a minimum input delay of 0; +13.4 ps in flat timing) and
+  +13.5 ps at the top.
+- The register files have typical-only timing views, so every figure through
+  them is an estimate.
+- Two of the top's 30 mutants survive. Both are equivalent, with the argument
+  for each in `runs/bench.rst`.
+- The slice stays below its size estimate at ROWS = 5, the largest allowed
   (`runs/rows.rst`).
-- Two of the top's 30 mutants survive; both are equivalent (`runs/bench.rst`).
 
 ## RTL freeze
 
@@ -100,9 +113,14 @@ folder; it takes about 10 minutes.
 command on the slice and then on the top, and then the project's own checks of
 the routed levels: flat timing across the hierarchy (`make flat-timing`), the
 routed floorplan targets (`make check-routed`), and the scan shift and four-state
-reset simulations of the routed netlists.
+reset simulations of the routed netlists. It then builds the 900 MHz revision
+(`make eco`, `eco/eco.mk`), signs off its slice and top, and runs the same
+checks on it, the comparison with the base (`make check-frozen`) and the
+netlist proofs against the base (`make equiv-eco`). `SIGNOFF_FLAGS=--release`
+applies the release bars. `make handoff` then gathers the hand-off views.
 
-Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
+Other targets: `make base-classes` (worst paths by class at 870 MHz),
+`make synth-slice synth-top`, `make place-slice place-top`,
 `make route-slice slice-views route-top gds`, `make equiv-slice`, `make slvt`,
 `make pictures`, `make reset-x`, `make scan-shift-slice scan-shift-top`.
 Results go to `build/`, which may be a link to a cache folder.
@@ -126,6 +144,7 @@ in `tools/README.rst`, with their versions and the step each one runs.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, placement and check scripts |
 | `tools/` | make includes and scripts that hold the tools' commands |
+| `eco/` | the 900 MHz timing ECO: constraint patch, round reports, make include |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
