@@ -37,7 +37,7 @@ afd_top,exceptions,18
 afd_top,hold_slack_ns,0.013451
 afd_top,max_delays_ns,3.649
 afd_top,period_ns,1.149
-afd_top,power_mw,8.89567
+afd_top,power_mw,760.432
 afd_top,setup_slack_ns,0.085314
 afd_top,synth_cells,17721
 afd_top,timed_endpoints,29076
