@@ -292,6 +292,19 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - 
      - 1067414
+   * - release-1.0
+     - both, both revisions
+     - ``make signoff`` with ``--release`` from a clean clone, the top and the
+       900 MHz top steps run again (``signoff.rst``): SIGNOFF PASS for both
+       base levels, the 900 MHz levels fail only on their ``tool:`` rows
+     - +59.5 / +85.3 (base), +21.5 / +47.3 (900 MHz)
+     - 0
+     - +6.4 / +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - as the main build, byte for byte
+     - 0fc8b92
+
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
 ``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both

@@ -260,6 +260,13 @@ scripts of commit 016edd8), with ``--record``:
   (``report`` under its ``[[macro]]``), and the levels check alone then passes.
   The release run below repeats both levels in full.
 
+  That run also recorded the top's power as 8.9 mW, the top's own cells
+  alone: with the levels check failing, no slice's power was counted. The
+  release run's record check then refused the 760.4 mW that the top draws with
+  its eight slices (93.9 mW each). The figure was renewed by ``signoff run
+  --only levels,power --record``, which counts each slice with its own run's
+  power.
+
 Flat timing (``make flat-timing``) on these runs gives the figures of the table
 above, unchanged: +59.5 ps setup at SS and +13.4 ps hold at FF. ``make
 check-routed`` and the routed scan shift and four-state reset simulations
@@ -426,3 +433,55 @@ another draw (``signoff run --only drc --seed 7``):
 Together with the first draws, at most 72 of the slice's 126 windows and at most 744 of
 the top's 1,860 have been checked, so most of each die has still not been
 seen by the deck.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--release`` ran in a fresh clone
+of commit c7e5c2e with an empty build folder. It synthesized and laid out both
+levels in about 5 minutes, and every DEF, GDS, LEF and Liberty file and the
+top's netlist it wrote is byte-identical to the main build's. The clone was
+moved on to 10882fe and then to 0fc8b92 while it ran, to take the 900 MHz
+top's record and the corrected power record. Those commits change no layout
+or constraint input. They add the slice LEF comparison and the netlist proof's
+bad-input run to ``eco/eco.mk`` and ``tools/equiv.mk``, which the run's later
+steps read afresh. Its verdicts::
+
+   SIGNOFF PASS afd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL afd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   flat timing passes in every mode and corner
+   check-routed passes
+   SIGNOFF FAIL afd_slice_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The top's record held the power without the slices (see Final limits). The top
+was run again in the clone, with the record renewed and ``--release``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+That second run emptied the top's sign-off folder, whose parasitics the 900 MHz
+top's round 0 reads, while ``make signoff`` went on, so the run's 900 MHz top
+steps failed for want of them. They were run again in the clone, as the
+recipe has them (``eco-top``, the sign-off run with ``--release``, flat timing,
+routed checks and simulations, the frozen comparison and the netlist
+proofs)::
+
+   SIGNOFF FAIL afd_top_eco (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+   flat timing passes in every mode and corner
+   check-routed passes
+   check_frozen: afd_slice passes, 12 macros and 23315 power grid lines are unchanged
+   check_frozen: afd_top passes, 8 macros and 185555 power grid lines are unchanged
+   check_frozen refused build/checks/afd_slice_frozen_bad.def, as it should
+   EQUIVALENT (mode strict)
+   EQUIVALENT (mode strict)
+   the proof refused build/eco/equiv_bad/afd_slice.v, as it should
+
+The routed scan shift (4 and 36 chains) and four-state reset simulations of
+both revisions passed in the same clone, and the flat timing of both revisions
+gave the figures of the main build (+59.5 and +21.5 ps setup at SS, +13.4 ps
+hold at FF).
+
+Under ``--release`` an open item fails, so the two 900 MHz configurations fail
+on their ``tool:`` rows alone (frozen and the changed-cell goal; the top's
+levels item follows the slice's verdict). Every other check of all four
+configurations passed, the record included.

@@ -30,23 +30,23 @@ estimates.
 
 | target | specification | base (870 MHz) | ECO (900 MHz) | run |
 |---|---|---|---|---|
-| decisions per cycle and slice | 100% | 100% | 100% | bench `workload`, every sign-off run |
-| descriptor to decision | at most 12 cycles | 12 | 12 | bench `workload`, every sign-off run |
-| core clock, slice | 1.149 ns, then 1.111 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | `slice-signoff-final`, `slice-eco-signoff` |
-| core clock, top | 1.149 ns, then 1.111 ns | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | `top-signoff-final`, `top-eco-signoff` |
-| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | `flat-timing-3`, `flat-timing-eco` |
-| fabric clock | 2.5 ns | met in every mode and corner | met | top sign-off runs |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | sign-off runs |
-| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top) | `eco-round0-slice`, `eco-round0-top`, `make check-frozen` |
-| slice utilization | 53% | 53.87% | same layout | `slice-signoff-final`, `make check-routed` |
-| channels between slices | at most 12 um | 10.368 um | same layout | `make check-routed` |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | `make check-routed` |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | sign-off runs |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | `top-signoff-final` |
-| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | `make check-routed` |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | `make check-routed` |
+| decisions per cycle and slice | 100% | 100% | 100% | bench `workload` in `release-1.0` (0fc8b92) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | bench `workload` in `release-1.0` (0fc8b92) |
+| core clock, slice | 1.149 ns, then 1.111 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `release-1.0` (0fc8b92) |
+| core clock, top | 1.149 ns, then 1.111 ns | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `release-1.0` (0fc8b92) |
+| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `release-1.0` |
+| fabric clock | 2.5 ns | met in every mode and corner | met | `release-1.0` (0fc8b92) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | `release-1.0` (0fc8b92) |
+| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top), 0% of the budget | `eco-round0-slice`, `eco-round0-top` (1067414), `make check-frozen` in `release-1.0` |
+| slice utilization | 53% | 53.87% | same layout | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
+| channels between slices | at most 12 um | 10.368 um | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | `release-1.0` (0fc8b92) |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | `top-signoff-final` (ec013d0) |
+| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | `make check-routed` in `release-1.0` (0fc8b92) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
 | slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | `slice-signoff-final`, `runs/rows.rst` |
-| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | `top-signoff-final` (`all_levels_cells`) |
+| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | `top-signoff-final` (ec013d0, `all_levels_cells`) |
 
 ## Release 1.0
 
@@ -54,11 +54,17 @@ Release 1.0 contains the RTL, testbenches, constraints, layout scripts and
 sign-off configurations of both levels, the 900 MHz ECO as a constraint patch
 and its round-0 stage in `eco/`, and `make handoff`, which gathers both
 revisions' routed databases, GDS, netlists, SPEF, SDC and the slice's LEF and
-Liberty with a manifest.
+Liberty with a manifest. The release run (`release-1.0`, commit 0fc8b92, in
+`runs/signoff.rst`) rebuilt everything in a clean clone, byte for byte equal to
+the main build, and ran the sign-off with `--release`: SIGNOFF PASS for
+`afd_slice` and `afd_top`, and failures of `afd_slice_eco` and `afd_top_eco` on
+their `tool:` rows alone. Its top and 900 MHz top steps had to be run a second
+time in the clone, so it was not one uninterrupted `make signoff`.
 
 Closed:
 
-- Both levels at 870 MHz on the final limits, die area included: SIGNOFF PASS.
+- Both levels at 870 MHz on the final limits, die area included: SIGNOFF PASS
+  with `--release`.
 - The 900 MHz revision: round 0 meets 1.111 ns at both levels, alone and
   flat, in every mode at SS and FF, so no ECO round was needed; its netlists
   are proved equal to the base's, and the routed scan shift and four-state
