@@ -192,7 +192,8 @@ the workload run at 1.111 ns, a ``[frozen]`` table on the base's routed DEF
 (ports, logic, clock tree, pins, pin order and outline) and a goal of at most
 4% changed instances. The top reads the slice revision's views and GDS.
 
-Both full runs pass every check but two, and stand at SIGNOFF OPEN::
+Both full runs (main build) pass every check but the frozen check and what
+follows from it, and stand at SIGNOFF OPEN::
 
    OPEN  frozen       0 of 1 items passed, 6 s
          error run: frozen.start is the final layout itself [open: tool: ...]
@@ -206,8 +207,9 @@ Both full runs pass every check but two, and stand at SIGNOFF OPEN::
 
 The frozen check refuses a layout equal to its start, and the changed-cell
 figures come only from that check. No round changed a cell, so both items
-stand in ``signoff/pending`` as ``tool:`` rows, and the project's own checks
-stand in for them:
+stand in ``signoff/pending`` as ``tool:`` rows. The top's levels item is open
+because the slice's run is. The project's own checks stand in for the two
+rows:
 
 - ``make check-frozen`` compares each revision's DEF with its base's: every
   macro's place and orientation, every line of the supply nets, every
@@ -250,3 +252,7 @@ corner: setup +21.5 ps at SS (a path inside the slices), hold +13.4 ps at FF,
 and +262.6 ps setup across the slice boundary. The routed floorplan checks and
 the routed scan shift (36 chains) and four-state reset simulations pass on the
 revision's netlists.
+
+In the release run (``signoff.rst``) both revisions were signed off again with
+``--release``, under which an open item fails: the two 900 MHz configurations
+failed on these items alone, and every other check passed.
