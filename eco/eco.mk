@@ -1,166 +1,276 @@
-# 900 MHZ TIMING ECO
-# The second revision starts from the base's routed databases, which stay as
-# the base's scripts build them. Its constraints are the base's with
-# eco/afd_900mhz.patch applied to a copy.
-ECO := $(BUILD)/eco
-ECO_CONSTRAINTS := $(ECO)/constraints
-ECO_SLICE_SDC_FUNC := $(ECO_CONSTRAINTS)/afd_slice_func.sdc
-ECO_TOP_SDC_FUNC := $(ECO_CONSTRAINTS)/afd_top_func.sdc
-ECO_PATCH := eco/afd_900mhz.patch
+# TIMING ECO REVISIONS
+# Each revision starts from the base's routed databases, which stay as the
+# base's scripts build them. Its constraints are the base's with its patch in
+# eco/ applied to a copy, and its rounds are scripts in eco/, each run on the
+# previous round's database.
+EXTRACT_TOOL := openroad
 
-$(ECO_CONSTRAINTS)/inputs.sha256: $(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(ECO_PATCH) FORCE
-	@$(call stamp,$@,$(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(ECO_PATCH),)
-
-$(ECO_SLICE_SDC_FUNC) $(ECO_TOP_SDC_FUNC) &: $(ECO_CONSTRAINTS)/inputs.sha256
-	@rm -rf $(ECO_CONSTRAINTS)/copy
-	@mkdir -p $(ECO_CONSTRAINTS)/copy/constraints
-	@cp $(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(ECO_CONSTRAINTS)/copy/constraints/
-	@patch -s -d $(ECO_CONSTRAINTS)/copy -p1 < $(ECO_PATCH)
-	@cp $(ECO_CONSTRAINTS)/copy/constraints/*.sdc $(ECO_CONSTRAINTS)/
-	@echo "constraints at 900 MHz in $(ECO_CONSTRAINTS)"
-
-# ROUNDS
-# Each level's list names its rounds after round 0, the routed base timed at
-# 900 MHz. Round 0 met 1.111 ns at both levels (runs/eco.rst), so neither
-# level takes a round and each revision's database is its base's.
-ECO_SLICE_ROUNDS :=
-ECO_TOP_ROUNDS :=
+# Round 0 of each level is the routed base timed with the sign-off's
+# parasitics of the base.
+ECO_SLICE_SPEF := $(BUILD)/signoff/afd_slice/parasitics/%c.spef
+ECO_TOP_SPEF := $(BUILD)/signoff/afd_top/parasitics/%c.spef
+ECO_REPORT_FILES := eco/timing.tcl eco/classes.tcl eco/summary.tcl
+ECO_ROUND_FILES := eco/round.tcl eco/classes.tcl $(PNR_FILES)
 
 # TIMING REPORTS
-# $(call eco_report,LEVEL,ROUND,NETLIST,SPEF,SDC_FUNC,SDC_SHIFT,ENVIRONMENT)
-# times a round's database in each mode at SS and FF, one session each, with
-# the parasitics that sign-off extracted from it, and sums up the classes.
+# $(call eco_report,LEVEL,FOLDER,NETLIST,SPEF,SDC_FUNC,SDC_SHIFT,ENVIRONMENT,TARGET)
+# times a database in each mode at SS and FF, one session each, with the
+# parasitics given, and sums up the classes.
 ECO_REPORT_RUNS := func_SS func_FF shift_SS shift_FF
 
-eco_report = mkdir -p $(ECO)/$(1)/$(2) && \
+eco_report = mkdir -p $(2) && \
 	for run in $(ECO_REPORT_RUNS); do \
 		mode=$${run%_*}; corner=$${run\#*_}; \
 		if [ $$mode = func ]; then sdc="$(5)"; else sdc="$(6)"; fi; \
-		env FLOW_HOME=$(FLOW_HOME) ECO_DESIGN=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_REPORTS=$(ECO)/$(1)/$(2) \
+		env FLOW_HOME=$(FLOW_HOME) ECO_DESIGN=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_REPORTS=$(2) \
 			ECO_NETLIST=$(3) ECO_SPEF=$(4) ECO_SDC="$$sdc" $(7) \
-			$(TIMING_TOOL) -no_init -exit eco/timing.tcl > $(ECO)/$(1)/$(2)/$$run.log 2>&1 \
-			|| { tail -3 $(ECO)/$(1)/$(2)/$$run.log; exit 1; }; \
+			$(TIMING_TOOL) -no_init -exit eco/timing.tcl > $(2)/$$run.log 2>&1 \
+			|| { tail -3 $(2)/$$run.log; exit 1; }; \
 	done && \
-	tclsh eco/summary.tcl $(1) $(2) $(ECO)/$(1)/$(2) "$(or $(8),900 MHz)" | tee $(ECO)/$(1)/$(2)/summary.txt
+	tclsh eco/summary.tcl $(1) $(notdir $(2)) $(2) "$(8)" | tee $(2)/summary.txt
+
+# A file is copied only when its content differs, so that a run reading it
+# is never cut short.
+copy_changed = cmp -s $(1) $(2) || { cp $(1) $(2).new && mv $(2).new $(2); }
+
+# $(call eco_round,SCRIPT,START,START_SPEF,SDC,FOLDER,ENVIRONMENT) runs one
+# round on the database in START and saves it under FOLDER/final.
+eco_round = mkdir -p $(5) && echo "$(notdir $(1:.tcl=)), log in $(5)/round.log" && \
+	env FLOW_HOME=$(FLOW_HOME) ECO_START=$(2) ECO_START_SPEF=$(3) ECO_SDC="$(4)" ECO_RESULTS=$(5) $(6) \
+	$(PNR_TOOL) -exit $(1) > $(5)/round.log 2>&1 || { grep -E '^Error|ERROR' $(5)/round.log | tail -5; exit 1; }
+
+# The router's own extraction reads up to 7 ps more setup slack loss than the
+# sign-off's on the slice, so rounds are extracted as the sign-off does.
+eco_extract = env FLOW_HOME=$(FLOW_HOME) ECO_DEF=$(1) ECO_SPEF=$(2) ECO_LEFS="$(3)" \
+	$(EXTRACT_TOOL) -exit eco/extract.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -3 $(2:.spef=_extract.log); exit 1; }
+
+# ROUND RULES
+# $(call eco_round_rules,PREFIX,LEVEL,ROUND,SCRIPT,SDC_FUNC,ENVIRONMENT,LEFS,GDS_CELLS,REPORT_ENVIRONMENT,TARGET)
+# declares one round of a level: the round script on the last database, the
+# extraction, the reports by class and the GDS. The round then becomes the
+# level's last.
+define eco_round_rules
+$(1)_$(2)_$(3)_START := $$($(1)_$(2)_LAST)
+$(1)_$(2)_$(3)_START_SPEF := $$($(1)_$(2)_LAST_SPEF)
+
+$$($(1))/$(2)/$(3)/inputs.sha256: $$($(1)_$(2)_LAST)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_LAST_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) FORCE
+	@$$(call stamp,$$@,$$($(1)_$(2)_$(3)_START)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_$(3)_START_SPEF)) $$(subst %c,FF,$$($(1)_$(2)_$(3)_START_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) $(7),$(PNR_SETTINGS) $(6))
+
+$$($(1))/$(2)/$(3)/final/$(2).odb $$($(1))/$(2)/$(3)/final/$(2).def $$($(1))/$(2)/$(3)/final/$(2).v &: $$($(1))/$(2)/$(3)/inputs.sha256
+	@$$(call eco_round,$(4),$$($(1)_$(2)_$(3)_START),$$($(1)_$(2)_$(3)_START_SPEF),$(5),$$($(1))/$(2)/$(3),$(6))
+
+$$($(1))/$(2)/$(3)/final/$(2).spef: $$($(1))/$(2)/$(3)/final/$(2).def eco/extract.tcl
+	@$$(call eco_extract,$$<,$$@,$(7))
+
+$$($(1))/$(2)/$(3)/summary.txt: $$($(1))/$(2)/$(3)/final/$(2).v $$($(1))/$(2)/$(3)/final/$(2).spef $(ECO_REPORT_FILES)
+	@echo "reports of $(2) $(3), in $$(@D)"
+	@$$(call eco_report,$(2),$$(@D),$$<,$$(@D)/final/$(2).spef,$(5),$$($(2)_SHIFT_SDC),$(9),$(10))
+
+$$($(1))/$(2)/$(3)/final/$(2).gds: $$($(1))/$(2)/$(3)/final/$(2).def scripts/merge_gds.py $(7) $(8)
+	@echo "GDS of $(2) $(3), log in $$(@:.gds=_gds.log)"
+	@$$(call merge_gds,$$<,$$@,$(7),$(8))
+
+$(1)_$(2)_LAST := $$($(1))/$(2)/$(3)/final
+$(1)_$(2)_LAST_SPEF := $$($(1))/$(2)/$(3)/final/$(2).spef
+$(1)_$(2)_ROUND_OUTPUTS += $$($(1))/$(2)/$(3)/summary.txt $$($(1))/$(2)/$(3)/final/$(2).gds
+endef
+
+afd_slice_SHIFT_SDC := $(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE)
+afd_top_SHIFT_SDC := $(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE)
+
+# REVISION RULES
+# $(call eco_revision,PREFIX,FOLDER,PATCH,TARGET,KEY,SUFFIX,SLICE_SIGNOFF,TOP_SIGNOFF)
+# declares a revision: its constraints, round 0 and the rounds listed in
+# PREFIX_SLICE_ROUNDS and PREFIX_TOP_ROUNDS (scripts eco/LEVEL_KEY_ROUND.tcl),
+# its databases, GDS and slice views, and the checks against the base.
+define eco_revision
+$(1) := $(2)
+$(1)_CONSTRAINTS := $(2)/constraints
+$(1)_SLICE_SDC_FUNC := $(2)/constraints/afd_slice_func.sdc
+$(1)_TOP_SDC_FUNC := $(2)/constraints/afd_top_func.sdc
+
+$(2)/constraints/inputs.sha256: $(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(3) FORCE
+	@$$(call stamp,$$@,$(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(3),)
+
+$(2)/constraints/afd_slice_func.sdc $(2)/constraints/afd_top_func.sdc &: $(2)/constraints/inputs.sha256
+	@rm -rf $(2)/constraints/copy
+	@mkdir -p $(2)/constraints/copy/constraints
+	@cp $(SLICE_SDC_FUNC) $(TOP_SDC_FUNC) $(2)/constraints/copy/constraints/
+	@patch -s -d $(2)/constraints/copy -p1 < $(3)
+	@cp $(2)/constraints/copy/constraints/*.sdc $(2)/constraints/
+	@echo "constraints at $(4) in $(2)/constraints"
 
 # SLICE
-ECO_SLICE_SPEF := $(BUILD)/signoff/afd_slice/parasitics/%c.spef
-ECO_SLICE_ROUND0 := $(ECO)/afd_slice/round0/summary.txt
-ECO_SLICE := $(ECO)/afd_slice/final
-ECO_SLICE_LAST := $(if $(ECO_SLICE_ROUNDS),$(ECO)/afd_slice/$(lastword $(ECO_SLICE_ROUNDS))/final,$(SLICE_PNR)/final)
-ECO_SLICE_DEF := $(ECO_SLICE)/afd_slice.def
-ECO_SLICE_GDS := $(ECO_SLICE)/afd_slice.gds
-ECO_SLICE_NETLIST := $(ECO_SLICE)/afd_slice.v
-ECO_SLICE_VIEWS := $(ECO)/afd_slice/views
-ECO_SLICE_LEF := $(ECO_SLICE_VIEWS)/afd_slice.lef
-ECO_SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(ECO_SLICE_VIEWS)/afd_slice_$(corner).lib)
+$(1)_SLICE_ROUND0 := $(2)/afd_slice/round0/summary.txt
+$(1)_SLICE := $(2)/afd_slice/final
+$(1)_SLICE_DEF := $(2)/afd_slice/final/afd_slice.def
+$(1)_SLICE_GDS := $(2)/afd_slice/final/afd_slice.gds
+$(1)_SLICE_NETLIST := $(2)/afd_slice/final/afd_slice.v
+$(1)_SLICE_VIEWS := $(2)/afd_slice/views
+$(1)_SLICE_LEF := $(2)/afd_slice/views/afd_slice.lef
+$(1)_SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(2)/afd_slice/views/afd_slice_$(corner).lib)
+$(1)_SLICE_FUNC_SDC := $(2)/constraints/afd_slice_func.sdc $(SLICE_SDC_DRIVE)
 
-$(ECO)/afd_slice/round0/inputs.sha256: $(SLICE_FINAL_NETLIST) $(ECO_SLICE_SDC_FUNC) eco/timing.tcl eco/classes.tcl eco/summary.tcl FORCE
-	@$(call stamp,$@,$(SLICE_FINAL_NETLIST) $(subst %c,SS,$(ECO_SLICE_SPEF)) $(subst %c,FF,$(ECO_SLICE_SPEF)) \
-		$(ECO_SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE) eco/timing.tcl eco/classes.tcl eco/summary.tcl,)
+$(2)/afd_slice/round0/inputs.sha256: $(SLICE_FINAL_NETLIST) $(2)/constraints/afd_slice_func.sdc $(ECO_REPORT_FILES) FORCE
+	@$$(call stamp,$$@,$(SLICE_FINAL_NETLIST) $(subst %c,SS,$(ECO_SLICE_SPEF)) $(subst %c,FF,$(ECO_SLICE_SPEF)) \
+		$(2)/constraints/afd_slice_func.sdc $(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE) $(ECO_REPORT_FILES),)
 
-$(ECO_SLICE_ROUND0): $(ECO)/afd_slice/round0/inputs.sha256
-	@echo "round 0 of afd_slice at 900 MHz, reports in $(@D)"
-	@$(call eco_report,afd_slice,round0,$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$(ECO_SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE),)
+$(2)/afd_slice/round0/summary.txt: $(2)/afd_slice/round0/inputs.sha256
+	@echo "round 0 of afd_slice at $(4), reports in $$(@D)"
+	@$$(call eco_report,afd_slice,$$(@D),$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$$($(1)_SLICE_FUNC_SDC),$$(afd_slice_SHIFT_SDC),,$(4))
+
+$(1)_afd_slice_LAST := $(SLICE_PNR)/final
+$(1)_afd_slice_LAST_SPEF := $(ECO_SLICE_SPEF)
+$(1)_afd_slice_ROUND_OUTPUTS := $(2)/afd_slice/round0/summary.txt
+$$(foreach round,$$($(1)_SLICE_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_slice,$$(round),eco/afd_slice_$(5)_$$(round).tcl,$$($(1)_SLICE_FUNC_SDC),,,,,$(4))))
 
 # The revision's database is its last round's, or the base's when it took
-# none. Its GDS is merged again from its own DEF. A file is copied only when
-# its content differs, so that a run reading it is never cut short.
-copy_changed = cmp -s $(1) $(2) || { cp $(1) $(2).new && mv $(2).new $(2); }
-$(ECO)/afd_slice/inputs.sha256: $(ECO_SLICE_ROUND0) FORCE
-	@$(call stamp,$@,$(ECO_SLICE_ROUND0) $(foreach file,odb def v spef,$(ECO_SLICE_LAST)/afd_slice.$(file)),$(ECO_SLICE_ROUNDS))
+# none. Its GDS is merged again from its own DEF.
+$(1)_SLICE_SPEF_SOURCE := $$(if $$($(1)_SLICE_ROUNDS),$$($(1)_afd_slice_LAST_SPEF),$(SLICE_PNR)/final/afd_slice.spef)
 
-$(ECO_SLICE)/afd_slice.odb $(ECO_SLICE_DEF) $(ECO_SLICE_NETLIST) $(ECO_SLICE)/afd_slice.spef &: $(ECO)/afd_slice/inputs.sha256
-	@mkdir -p $(ECO_SLICE)
-	@for file in odb def v spef; do $(call copy_changed,$(ECO_SLICE_LAST)/afd_slice.$$file,$(ECO_SLICE)/afd_slice.$$file); done
-	@echo "afd_slice at 900 MHz: database of $(ECO_SLICE_LAST)"
+$(2)/afd_slice/inputs.sha256: $$($(1)_afd_slice_ROUND_OUTPUTS) FORCE
+	@$$(call stamp,$$@,$$($(1)_afd_slice_ROUND_OUTPUTS) $$(foreach file,odb def v,$$($(1)_afd_slice_LAST)/afd_slice.$$(file)) $$($(1)_SLICE_SPEF_SOURCE),$$($(1)_SLICE_ROUNDS))
 
-$(ECO_SLICE_GDS): $(ECO_SLICE_DEF) scripts/merge_gds.py
-	@echo "GDS of afd_slice at 900 MHz, log in $(@:.gds=_gds.log)"
-	@$(call merge_gds,$<,$@,,)
+$(2)/afd_slice/final/afd_slice.odb $(2)/afd_slice/final/afd_slice.def $(2)/afd_slice/final/afd_slice.v $(2)/afd_slice/final/afd_slice.spef &: $(2)/afd_slice/inputs.sha256 $$($(1)_SLICE_SPEF_SOURCE)
+	@mkdir -p $(2)/afd_slice/final
+	@$$(foreach file,odb def v,$$(call copy_changed,$$($(1)_afd_slice_LAST)/afd_slice.$$(file),$(2)/afd_slice/final/afd_slice.$$(file)) && ) \
+		$$(call copy_changed,$$($(1)_SLICE_SPEF_SOURCE),$(2)/afd_slice/final/afd_slice.spef)
+	@echo "afd_slice at $(4): database of $$($(1)_afd_slice_LAST)"
+
+$(2)/afd_slice/final/afd_slice.gds: $(2)/afd_slice/final/afd_slice.def scripts/merge_gds.py
+	@echo "GDS of afd_slice at $(4), log in $$(@:.gds=_gds.log)"
+	@$$(call merge_gds,$$<,$$@,,)
 
 # Views of the revision, one corner a session, as for the base.
-$(ECO_SLICE_VIEWS)/inputs.sha256: $(ECO_SLICE)/afd_slice.odb $(ECO_SLICE_SDC_FUNC) flow/afd_slice/views.tcl $(PNR_FILES) FORCE
-	@$(call stamp,$@,$(ECO_SLICE)/afd_slice.odb $(ECO_SLICE)/afd_slice.spef $(ECO_SLICE_SDC_FUNC) flow/afd_slice/views.tcl $(PNR_FILES),$(PNR_SETTINGS))
+$(2)/afd_slice/views/inputs.sha256: $(2)/afd_slice/final/afd_slice.odb $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES) FORCE
+	@$$(call stamp,$$@,$(2)/afd_slice/final/afd_slice.odb $(2)/afd_slice/final/afd_slice.spef $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES),$(PNR_SETTINGS))
 
-$(ECO_SLICE_LEF) $(ECO_SLICE_VIEW_LIBS) &: $(ECO_SLICE_VIEWS)/inputs.sha256
-	@mkdir -p $(ECO_SLICE_VIEWS)
-	@for corner in SS TT FF; do \
-		echo "views of afd_slice at 900 MHz, $$corner, log in $(ECO_SLICE_VIEWS)/views_$$corner.log"; \
-		env $(SLICE_PNR_ENV) RESULTS=$(ECO)/afd_slice CORNER=$$corner VIEW_SDC=$(ECO_SLICE_SDC_FUNC) \
-			$(PNR_TOOL) -exit flow/afd_slice/views.tcl > $(ECO_SLICE_VIEWS)/views_$$corner.log 2>&1 \
-			|| { tail -3 $(ECO_SLICE_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
+$$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS) &: $(2)/afd_slice/views/inputs.sha256
+	@mkdir -p $(2)/afd_slice/views
+	@$$(call slice_views,$(2)/afd_slice,$(2)/constraints/afd_slice_func.sdc,$(4))
 
 # TOP
 # The top is timed with the revised slice's views.
-ECO_TOP_SPEF := $(BUILD)/signoff/afd_top/parasitics/%c.spef
-ECO_TOP_ROUND0 := $(ECO)/afd_top/round0/summary.txt
-ECO_TOP := $(ECO)/afd_top/final
-ECO_TOP_LAST := $(if $(ECO_TOP_ROUNDS),$(ECO)/afd_top/$(lastword $(ECO_TOP_ROUNDS))/final,$(TOP_PNR)/final)
-ECO_TOP_DEF := $(ECO_TOP)/afd_top.def
-ECO_TOP_GDS := $(ECO_TOP)/afd_top.gds
-ECO_TOP_NETLIST := $(ECO_TOP)/afd_top.v
-ECO_TOP_VIEWS := SLICE_LIBS=$(ECO_SLICE_VIEWS)/afd_slice_%c.lib
+$(1)_TOP_ROUND0 := $(2)/afd_top/round0/summary.txt
+$(1)_TOP := $(2)/afd_top/final
+$(1)_TOP_DEF := $(2)/afd_top/final/afd_top.def
+$(1)_TOP_GDS := $(2)/afd_top/final/afd_top.gds
+$(1)_TOP_NETLIST := $(2)/afd_top/final/afd_top.v
+$(1)_TOP_VIEWS := SLICE_LIBS=$(2)/afd_slice/views/afd_slice_%c.lib
+$(1)_TOP_FUNC_SDC := $(2)/constraints/afd_top_func.sdc $(TOP_SDC_DRIVE)
 
-$(ECO)/afd_top/round0/inputs.sha256: $(TOP_FINAL_NETLIST) $(ECO_TOP_SDC_FUNC) $(ECO_SLICE_VIEW_LIBS) eco/timing.tcl eco/classes.tcl eco/summary.tcl FORCE
-	@$(call stamp,$@,$(TOP_FINAL_NETLIST) $(subst %c,SS,$(ECO_TOP_SPEF)) $(subst %c,FF,$(ECO_TOP_SPEF)) $(ECO_SLICE_VIEW_LIBS) \
-		$(ECO_TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE) eco/timing.tcl eco/classes.tcl eco/summary.tcl,)
+$(2)/afd_top/round0/inputs.sha256: $(TOP_FINAL_NETLIST) $(2)/constraints/afd_top_func.sdc $$($(1)_SLICE_VIEW_LIBS) $(ECO_REPORT_FILES) FORCE
+	@$$(call stamp,$$@,$(TOP_FINAL_NETLIST) $(subst %c,SS,$(ECO_TOP_SPEF)) $(subst %c,FF,$(ECO_TOP_SPEF)) $$($(1)_SLICE_VIEW_LIBS) \
+		$(2)/constraints/afd_top_func.sdc $(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE) $(ECO_REPORT_FILES),)
 
-$(ECO_TOP_ROUND0): $(ECO)/afd_top/round0/inputs.sha256
-	@echo "round 0 of afd_top at 900 MHz, reports in $(@D)"
-	@$(call eco_report,afd_top,round0,$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$(ECO_TOP_SDC_FUNC) $(TOP_SDC_DRIVE),$(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE),$(ECO_TOP_VIEWS))
+$(2)/afd_top/round0/summary.txt: $(2)/afd_top/round0/inputs.sha256
+	@echo "round 0 of afd_top at $(4), reports in $$(@D)"
+	@$$(call eco_report,afd_top,$$(@D),$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$$($(1)_TOP_FUNC_SDC),$$(afd_top_SHIFT_SDC),$$($(1)_TOP_VIEWS),$(4))
 
-$(ECO)/afd_top/inputs.sha256: $(ECO_TOP_ROUND0) FORCE
-	@$(call stamp,$@,$(ECO_TOP_ROUND0) $(foreach file,odb def v spef,$(ECO_TOP_LAST)/afd_top.$(file)),$(ECO_TOP_ROUNDS))
+$(1)_afd_top_LAST := $(TOP_PNR)/final
+$(1)_afd_top_LAST_SPEF := $(ECO_TOP_SPEF)
+$(1)_afd_top_ROUND_OUTPUTS := $(2)/afd_top/round0/summary.txt
+$$(foreach round,$$($(1)_TOP_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_top,$$(round),eco/afd_top_$(5)_$$(round).tcl,$$($(1)_TOP_FUNC_SDC),SLICE_LEF=$$($(1)_SLICE_LEF) $$($(1)_TOP_VIEWS),$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS),$$($(1)_TOP_VIEWS),$(4))))
 
-$(ECO_TOP)/afd_top.odb $(ECO_TOP_DEF) $(ECO_TOP_NETLIST) $(ECO_TOP)/afd_top.spef &: $(ECO)/afd_top/inputs.sha256
-	@mkdir -p $(ECO_TOP)
-	@for file in odb def v spef; do $(call copy_changed,$(ECO_TOP_LAST)/afd_top.$$file,$(ECO_TOP)/afd_top.$$file); done
-	@echo "afd_top at 900 MHz: database of $(ECO_TOP_LAST)"
+$(1)_TOP_SPEF_SOURCE := $$(if $$($(1)_TOP_ROUNDS),$$($(1)_afd_top_LAST_SPEF),$(TOP_PNR)/final/afd_top.spef)
 
-$(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_SLICE_GDS) $(ECO_SLICE_LEF) scripts/merge_gds.py
-	@echo "GDS of afd_top at 900 MHz, log in $(@:.gds=_gds.log)"
-	@$(call merge_gds,$<,$@,$(ECO_SLICE_LEF),$(ECO_SLICE_GDS))
+$(2)/afd_top/inputs.sha256: $$($(1)_afd_top_ROUND_OUTPUTS) FORCE
+	@$$(call stamp,$$@,$$($(1)_afd_top_ROUND_OUTPUTS) $$(foreach file,odb def v,$$($(1)_afd_top_LAST)/afd_top.$$(file)) $$($(1)_TOP_SPEF_SOURCE),$$($(1)_TOP_ROUNDS))
+
+$(2)/afd_top/final/afd_top.odb $(2)/afd_top/final/afd_top.def $(2)/afd_top/final/afd_top.v $(2)/afd_top/final/afd_top.spef &: $(2)/afd_top/inputs.sha256 $$($(1)_TOP_SPEF_SOURCE)
+	@mkdir -p $(2)/afd_top/final
+	@$$(foreach file,odb def v,$$(call copy_changed,$$($(1)_afd_top_LAST)/afd_top.$$(file),$(2)/afd_top/final/afd_top.$$(file)) && ) \
+		$$(call copy_changed,$$($(1)_TOP_SPEF_SOURCE),$(2)/afd_top/final/afd_top.spef)
+	@echo "afd_top at $(4): database of $$($(1)_afd_top_LAST)"
+
+$(2)/afd_top/final/afd_top.gds: $(2)/afd_top/final/afd_top.def $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) scripts/merge_gds.py
+	@echo "GDS of afd_top at $(4), log in $$(@:.gds=_gds.log)"
+	@$$(call merge_gds,$$<,$$@,$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS))
 
 # TARGETS
-.PHONY: eco eco-slice eco-top
+.PHONY: eco$(6) eco-slice$(6) eco-top$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) routed-simulations-eco$(6)
 
-eco-slice: $(ECO_SLICE_GDS) $(ECO_SLICE_LEF) $(ECO_SLICE_VIEW_LIBS)
+eco-slice$(6): $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS)
 
-eco-top: $(ECO_TOP_GDS)
+eco-top$(6): $$($(1)_TOP_GDS)
 
-eco: eco-slice eco-top
+eco$(6): eco-slice$(6) eco-top$(6)
+
+# FROZEN MACROS AND GRID
+# Sign-off's frozen check covers ports, logic, clock tree, pins and outline.
+# Macro placement, the power grid and the slice's abstract are compared here,
+# base against revision, with the count of changed instances.
+check-frozen$(6): $$($(1)_SLICE_DEF) $$($(1)_TOP_DEF) $$($(1)_SLICE_LEF)
+	@$$(call check_frozen_revision,$$($(1)_SLICE_DEF),$$($(1)_TOP_DEF),$$($(1)_SLICE_LEF),$(6))
+
+# EQUIVALENCE WITH THE BASE
+# Each revision's routed netlist against its base's, in every mode.
+equiv-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST) $(SLICE_VIEWS)/afd_slice_SS.lib
+	@$$(call prove_netlists,afd_slice,$(SLICE_FINAL_NETLIST),$$($(1)_SLICE_NETLIST),clk,,$(2)/equiv/afd_slice.log)
+	@$$(call prove_netlists,afd_top,$(TOP_FINAL_NETLIST),$$($(1)_TOP_NETLIST),clk hclk,$(SLICE_VIEWS)/afd_slice_SS.lib,$(2)/equiv/afd_top.log)
+
+# CHECKS OF THE REVISION
+# Flat timing at the revision's clock, the routed floorplan and the routed
+# netlist simulations, as for the base, on the revision's sign-off outputs.
+flat-timing-eco$(6):
+	@$$(MAKE) --no-print-directory flat-timing CHECKS=$(2)/checks \
+		FLAT_SLICE_NETLIST=$(BUILD)/signoff/$(7)/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/$(8)/layout/final.v \
+		FLAT_SLICE_SPEF=$(BUILD)/signoff/$(7)/parasitics/%c.spef FLAT_TOP_SPEF=$(BUILD)/signoff/$(8)/parasitics/%c.spef \
+		FLAT_SDC_func="$$($(1)_TOP_FUNC_SDC)"
+
+check-routed-eco$(6):
+	@$$(MAKE) --no-print-directory check-routed CHECKS=$(2)/checks \
+		SLICE_ROUTED_DEF=$$($(1)_SLICE_DEF) TOP_ROUTED_DEF=$$($(1)_TOP_DEF) SLICE_LEF=$$($(1)_SLICE_LEF)
+
+routed-simulations-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST)
+	@$$(MAKE) --no-print-directory scan-shift-slice scan-shift-top reset-x-placed \
+		SLICE_PLACED_NETLIST=$$($(1)_SLICE_NETLIST) TOP_PLACED_NETLIST=$$($(1)_TOP_NETLIST) \
+		SCAN_SHIFT=$(2)/scan_shift RESET_X=$(2)/reset_x -o $$($(1)_SLICE_NETLIST) -o $$($(1)_TOP_NETLIST)
+endef
+
+# Views of a revised slice, one corner a session.
+slice_views = for corner in SS TT FF; do \
+		echo "views of afd_slice at $(3), $$corner, log in $(1)/views/views_$$corner.log"; \
+		env $(SLICE_PNR_ENV) RESULTS=$(1) CORNER=$$corner VIEW_SDC=$(2) \
+			$(PNR_TOOL) -exit flow/afd_slice/views.tcl > $(1)/views/views_$$corner.log 2>&1 \
+			|| { tail -3 $(1)/views/views_$$corner.log; exit 1; }; \
+	done
+
+# $(call check_frozen_revision,SLICE_DEF,TOP_DEF,SLICE_LEF,SUFFIX)
+check_frozen = tclsh scripts/check_frozen.tcl $(1) $(2) $(3) "$(4)" > $(CHECKS)/frozen_$(1)$(5).log 2>&1
+check_frozen_revision = mkdir -p $(CHECKS) && failed= && \
+	if cmp -s $(SLICE_LEF) $(3); then echo "check_frozen: the slice's LEF equals the base's"; \
+	else echo "FAIL: the slice's LEF differs from the base's"; failed=1; fi; \
+	$(call check_frozen,afd_slice,$(SLICE_ROUTED_DEF),$(1),fakeregfile_*,$(4)) || failed=1; \
+	$(call check_frozen,afd_top,$(TOP_ROUTED_DEF),$(2),afd_slice fakeregfile_*,$(4)) || failed=1; \
+	cat $(CHECKS)/frozen_afd_slice$(4).log $(CHECKS)/frozen_afd_top$(4).log; \
+	if [ -n "$$failed" ]; then echo "check-frozen fails"; exit 1; fi
+
+# 900 MHZ
+# Round 0 met 1.111 ns at both levels (runs/eco.rst), so neither level takes
+# a round and each of the revision's databases is its base's.
+ECO_SLICE_ROUNDS :=
+ECO_TOP_ROUNDS :=
+$(eval $(call eco_revision,ECO,$(BUILD)/eco,eco/afd_900mhz.patch,900 MHz,900,,afd_slice_eco,afd_top_eco))
+
+# 950 MHZ
+ECO950_SLICE_ROUNDS := round1
+ECO950_TOP_ROUNDS :=
+$(eval $(call eco_revision,ECO950,$(BUILD)/eco_950,eco/afd_950mhz.patch,950 MHz,950,-950,afd_slice_950,afd_top_950))
 
 # THE BASE BY CLASS
 # The same reports on the base at 870 MHz, with its own constraints and views.
 .PHONY: base-classes
 
 base-classes:
-	@$(call eco_report,afd_slice,base,$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE),,870 MHz)
-	@$(call eco_report,afd_top,base,$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$(TOP_SDC_FUNC) $(TOP_SDC_DRIVE),$(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE),SLICE_LIBS=$(SLICE_VIEWS)/afd_slice_%c.lib,870 MHz)
-
-# FROZEN MACROS AND GRID
-# Sign-off's frozen check covers ports, logic, clock tree, pins and outline.
-# Macro placement, the power grid and the slice's abstract are compared here,
-# base against revision.
-check_frozen = tclsh scripts/check_frozen.tcl $(1) $(2) $(3) "$(4)" > $(CHECKS)/frozen_$(1)$(5).log 2>&1
-
-.PHONY: check-frozen check-frozen-bad
-
-check-frozen: $(ECO_SLICE_DEF) $(ECO_TOP_DEF) $(ECO_SLICE_LEF)
-	@mkdir -p $(CHECKS)
-	@failed=; \
-	if cmp -s $(SLICE_LEF) $(ECO_SLICE_LEF); then echo "check_frozen: the slice's LEF equals the base's"; \
-	else echo "FAIL: the slice's LEF differs from the base's"; failed=1; fi; \
-	$(call check_frozen,afd_slice,$(SLICE_ROUTED_DEF),$(ECO_SLICE_DEF),fakeregfile_*,) || failed=1; \
-	$(call check_frozen,afd_top,$(TOP_ROUTED_DEF),$(ECO_TOP_DEF),afd_slice fakeregfile_*,) || failed=1; \
-	cat $(CHECKS)/frozen_afd_slice.log $(CHECKS)/frozen_afd_top.log; \
-	if [ -n "$$failed" ]; then echo "check-frozen fails"; exit 1; fi
+	@$(call eco_report,afd_slice,$(ECO)/afd_slice/base,$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(afd_slice_SHIFT_SDC),,870 MHz)
+	@$(call eco_report,afd_top,$(ECO)/afd_top/base,$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$(TOP_SDC_FUNC) $(TOP_SDC_DRIVE),$(afd_top_SHIFT_SDC),SLICE_LIBS=$(SLICE_VIEWS)/afd_slice_%c.lib,870 MHz)
 
 # The comparison must refuse a revision of the slice whose first register
 # file is moved by one M4 track and whose grid lacks its first via stack.
 FROZEN_BAD_DEF := $(CHECKS)/afd_slice_frozen_bad.def
+
+.PHONY: check-frozen-bad
 
 check-frozen-bad: $(ECO_SLICE_DEF)
 	@mkdir -p $(CHECKS)
@@ -175,36 +285,6 @@ check-frozen-bad: $(ECO_SLICE_DEF)
 	@grep '^FAIL' $(CHECKS)/frozen_afd_slice_bad.log | cut -c1-200
 	@grep -q 'macro .* moved' $(CHECKS)/frozen_afd_slice_bad.log && grep -q 'power grid lines differ' $(CHECKS)/frozen_afd_slice_bad.log
 	@echo "check_frozen refused $(FROZEN_BAD_DEF), as it should"
-
-# EQUIVALENCE WITH THE BASE
-# Each revision's routed netlist against its base's, in every mode.
-.PHONY: equiv-eco
-
-equiv-eco: $(ECO_SLICE_NETLIST) $(ECO_TOP_NETLIST) $(SLICE_VIEWS)/afd_slice_SS.lib
-	@$(call prove_netlists,afd_slice,$(SLICE_FINAL_NETLIST),$(ECO_SLICE_NETLIST),clk,,$(ECO)/equiv/afd_slice.log)
-	@$(call prove_netlists,afd_top,$(TOP_FINAL_NETLIST),$(ECO_TOP_NETLIST),clk hclk,$(SLICE_VIEWS)/afd_slice_SS.lib,$(ECO)/equiv/afd_top.log)
-
-# CHECKS OF THE REVISION
-# Flat timing at 900 MHz, the routed floorplan and the routed netlist
-# simulations, as for the base, on the revision's sign-off outputs.
-ECO_CHECKS := $(ECO)/checks
-
-.PHONY: flat-timing-eco check-routed-eco routed-simulations-eco
-
-flat-timing-eco:
-	@$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) \
-		FLAT_SLICE_NETLIST=$(BUILD)/signoff/afd_slice_eco/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/afd_top_eco/layout/final.v \
-		FLAT_SLICE_SPEF=$(BUILD)/signoff/afd_slice_eco/parasitics/%c.spef FLAT_TOP_SPEF=$(BUILD)/signoff/afd_top_eco/parasitics/%c.spef \
-		FLAT_SDC_func="$(ECO_TOP_SDC_FUNC) $(TOP_SDC_DRIVE)"
-
-check-routed-eco:
-	@$(MAKE) --no-print-directory check-routed CHECKS=$(ECO_CHECKS) \
-		SLICE_ROUTED_DEF=$(ECO_SLICE_DEF) TOP_ROUTED_DEF=$(ECO_TOP_DEF) SLICE_LEF=$(ECO_SLICE_LEF)
-
-routed-simulations-eco: $(ECO_SLICE_NETLIST) $(ECO_TOP_NETLIST)
-	@$(MAKE) --no-print-directory scan-shift-slice scan-shift-top reset-x-placed \
-		SLICE_PLACED_NETLIST=$(ECO_SLICE_NETLIST) TOP_PLACED_NETLIST=$(ECO_TOP_NETLIST) \
-		SCAN_SHIFT=$(ECO)/scan_shift RESET_X=$(ECO)/reset_x -o $(ECO_SLICE_NETLIST) -o $(ECO_TOP_NETLIST)
 
 # The proof must refuse a copy of the revision's slice with its first RVT
 # AND2x2 turned into an OR2x2.

@@ -1,0 +1,237 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source eco/classes.tcl
+
+# OPEN
+# A round starts from the previous round's database and the parasitics
+# extracted from it, with setup timed at SS and hold at FF in one session.
+proc open_round {design {lefs {}} {blocks {}}} {
+  global kit
+  set_thread_count 4
+  read_kit_lefs
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_kit_corners {SS FF} $blocks
+  read_db $::env(ECO_START)/$design.odb
+  foreach corner {SS FF} {
+    read_spef -corner $corner [string map [list %c $corner] $::env(ECO_START_SPEF)]
+  }
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  set ::round_changes {}
+  set ::round_start_hold [worst_slack -min -scene FF]
+  puts [format "round start: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene SS] $::round_start_hold]
+}
+
+# THRESHOLD VOLTAGE SWAPS
+# The flavours share footprint and pins, so a swap moves no cell and no wire.
+proc faster_flavour {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $master]} {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL)} $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# Cells of the path's data part, each with its own stage delay, slowest
+# first. Registers and macros stay as they are: they are sinks of the clock
+# tree.
+proc path_stages {path} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [get_property $pin instance]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(DFF|SDF|ICG|fakeregfile)} $cell]} {
+        lappend stages [list [get_full_name $inst] $cell [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 2 $stages]
+}
+
+# Takes the worst endpoint at SS and swaps the slowest cell of its path that
+# has a faster flavour, until every endpoint meets the target slack. A swap
+# is kept only if it gains at that endpoint and hold at FF stays at or above
+# the floor; a cell refused once is not tried again. Every kept swap is
+# logged with the path that asked for it.
+proc swap_failing_paths {target floor limit slvt_limit} {
+  set refused {}
+  set swaps 0
+  while {$swaps < $limit} {
+    set paths [find_timing_paths -path_delay max -scene SS -slack_max $target -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      break
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set done 0
+    foreach stage [path_stages $path] {
+      lassign $stage name cell delay
+      set faster [faster_flavour $cell]
+      if {$faster eq "" || [dict exists $refused $name]} {
+        continue
+      }
+      if {[string match *_SL $faster] && [slvt_share] >= $slvt_limit} {
+        continue
+      }
+      replace_cell [get_cells $name] $faster
+      set after [get_property [lindex [find_timing_paths -path_delay max -scene SS -to [pin_or_port $end] -group_path_count 1] 0] slack]
+      set hold [worst_slack -min -scene FF]
+      if {$after <= $slack + 0.1 || $hold < $floor} {
+        replace_cell [get_cells $name] $cell
+        dict set refused $name 1
+        continue
+      }
+      lappend ::round_changes [list resized $name $cell $faster $start $end $slack $after]
+      puts [format "swap %s %s -> %s: %s -> %s from %.1f to %.1f ps, hold %.1f ps" $name $cell $faster $start $end $slack $after $hold]
+      incr swaps
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts [format "no cell left to swap on %s -> %s at %.1f ps" $start $end $slack]
+      break
+    }
+  }
+  puts [format "threshold voltage swaps: %d, setup %.1f ps at SS, hold %.1f ps at FF, SLVT %.2f%%" \
+    $swaps [worst_slack -max -scene SS] [worst_slack -min -scene FF] [slvt_share]]
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells can move.
+# Fillers give way to them and are placed again afterwards.
+proc legalize_changed {} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach change $::round_changes {
+    dict set changed [lindex $change 1] 1
+  }
+  set grown 0
+  foreach change $::round_changes {
+    lassign $change kind name from to
+    set old [[ord::get_db] findMaster $from]
+    set new [[ord::get_db] findMaster $to]
+    if {$kind ne "resized" || [$old getWidth] != [$new getWidth]} {
+      incr grown
+    }
+  }
+  if {!$grown} {
+    puts "legalization: [dict size $changed] changed cells keep their footprint and sites"
+    check_placement
+    return {}
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  puts "legalization: [llength $moved] cells moved"
+  return $moved
+}
+
+# ROUTING
+# Nets whose pins changed or moved lose their wires and are routed again
+# with the rest held.
+proc route_touched {moved reports} {
+  set block [ord::get_db_block]
+  set touched {}
+  set names $moved
+  foreach change $::round_changes {
+    lassign $change kind name from to
+    set old [[ord::get_db] findMaster $from]
+    set new [[ord::get_db] findMaster $to]
+    if {$kind ne "resized" || [$old getWidth] != [$new getWidth]} {
+      lappend names $name
+    }
+  }
+  foreach name [lsort -unique $names] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $touched]} {
+    puts "routing: no net touched, the wiring stays as routed"
+    return
+  }
+  global_route -start_incremental
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/antenna.rpt
+  puts "routing: [dict size $touched] nets routed again"
+}
+
+# FILL AND SAVE
+proc finish_round {design} {
+  set reports $::env(ECO_RESULTS)
+  file mkdir $reports
+  set moved [legalize_changed]
+  route_touched $moved $reports
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+  check_supplies
+
+  set file [open $reports/changes.tsv w]
+  puts $file [join {change instance from to startpoint endpoint slack_before_ps slack_after_ps} \t]
+  foreach change $::round_changes {
+    puts $file [join [lmap value $change {expr {[string is double -strict $value] ? [format %.1f $value] : $value}}] \t]
+  }
+  close $file
+  puts [format "round end: %d changes, setup %.1f ps at SS, hold %.1f ps at FF, SLVT %.2f%%" \
+    [llength $::round_changes] [worst_slack -max -scene SS] [worst_slack -min -scene FF] [slvt_share]]
+
+  set ::env(RESULTS) $reports
+  save_stage final
+}

@@ -1,0 +1,53 @@
+include = ["signoff/afd_top.limits.toml", "signoff/afd_top_common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/afd_top/synth/afd_top.v"
+def = "build/eco_950/afd_top/final/afd_top.def"
+gds = "build/eco_950/afd_top/final/afd_top.gds"
+
+# SLICE VIEWS
+# The views and GDS of the slice's 950 MHz revision, and the run whose
+# verdict counts.
+[[macro]]
+name = "afd_slice"
+lef = "build/eco_950/afd_slice/views/afd_slice.lef"
+gds = "build/eco_950/afd_slice/final/afd_slice.gds"
+lib = { slow = "build/eco_950/afd_slice/views/afd_slice_SS.lib", typical = "build/eco_950/afd_slice/views/afd_slice_TT.lib", fast = "build/eco_950/afd_slice/views/afd_slice_FF.lib" }
+report = "build/signoff/afd_slice_950/report.json"
+
+# MODES
+# The functional constraints are the base's with the 950 MHz patch applied.
+[[mode]]
+name = "func"
+sdc = ["build/eco_950/constraints/afd_top_func.sdc", "constraints/afd_top_drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afd_top_shift.sdc", "constraints/afd_top_drive.sdc"]
+
+# POWER
+# The workload runs the core clock at the revision's period.
+[power]
+workload = "test=workload +period_ns=1.052"
+
+# FROZEN DESIGN
+[frozen]
+start = "build/afd_top/final/afd_top.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the 950 MHz revision is a timing ECO of the signed-off top: RTL, floorplan, pins, slices, clock tree and grid stay as they are"
+
+# 950 MHZ TARGETS
+# The specification's clock entry binds first, so the ECO's period is held by
+# a goal of its own.
+[[goal]]
+figure = "period_ns"
+max = 1.052
+
+# At most 4% of the routed base's 24,183 instances without fillers and tap
+# cells (the eight slices among them) may be added, resized or moved over all
+# rounds.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 967
