@@ -7,6 +7,6 @@ open_round afd_slice
 # and LVT adders, so each failing path gets faster flavours, slowest cell
 # first, until it meets with 3 ps in hand. Hold at FF may not fall below the
 # base's +6.4 ps.
-swap_failing_paths 3.0 6.4 400 10.0
+swap_failing_paths 3.0 10.0 6.4 400 10.0
 
 finish_round afd_slice

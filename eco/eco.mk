@@ -56,7 +56,7 @@ $(1)_$(2)_$(3)_START_SPEF := $$($(1)_$(2)_LAST_SPEF)
 $$($(1))/$(2)/$(3)/inputs.sha256: $$($(1)_$(2)_LAST)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_LAST_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) FORCE
 	@$$(call stamp,$$@,$$($(1)_$(2)_$(3)_START)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_$(3)_START_SPEF)) $$(subst %c,FF,$$($(1)_$(2)_$(3)_START_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) $(7),$(PNR_SETTINGS) $(6))
 
-$$($(1))/$(2)/$(3)/final/$(2).odb $$($(1))/$(2)/$(3)/final/$(2).def $$($(1))/$(2)/$(3)/final/$(2).v &: $$($(1))/$(2)/$(3)/inputs.sha256
+$$($(1))/$(2)/$(3)/final/$(2).odb $$($(1))/$(2)/$(3)/final/$(2).def $$($(1))/$(2)/$(3)/final/$(2).v $$($(1))/$(2)/$(3)/changes.tsv &: $$($(1))/$(2)/$(3)/inputs.sha256
 	@$$(call eco_round,$(4),$$($(1)_$(2)_$(3)_START),$$($(1)_$(2)_$(3)_START_SPEF),$(5),$$($(1))/$(2)/$(3),$(6))
 
 $$($(1))/$(2)/$(3)/final/$(2).spef: $$($(1))/$(2)/$(3)/final/$(2).def eco/extract.tcl
@@ -255,8 +255,20 @@ $(eval $(call eco_revision,ECO,$(BUILD)/eco,eco/afd_900mhz.patch,900 MHz,900,,af
 
 # 950 MHZ
 ECO950_SLICE_ROUNDS := round1
-ECO950_TOP_ROUNDS :=
+ECO950_TOP_ROUNDS := round1
 $(eval $(call eco_revision,ECO950,$(BUILD)/eco_950,eco/afd_950mhz.patch,950 MHz,950,-950,afd_slice_950,afd_top_950))
+
+# PICTURE OF THE CHANGES
+# The 950 MHz slice with every cell that its rounds changed marked.
+ECO950_SLICE_CHANGES := $(foreach round,$(ECO950_SLICE_ROUNDS),$(ECO950)/afd_slice/$(round)/changes.tsv)
+
+.PHONY: eco-pictures
+
+eco-pictures: runs/afd_slice_950_changes.png
+
+runs/afd_slice_950_changes.png: $(ECO950_SLICE_GDS) $(ECO950_SLICE_DEF) $(ECO950_SLICE_CHANGES) scripts/eco_picture.py
+	@klayout -zz -rd layout_gds=$(ECO950_SLICE_GDS) -rd layout_def=$(ECO950_SLICE_DEF) -rd changes="$(ECO950_SLICE_CHANGES)" \
+		-rd width=260 -rd out=$@ -r scripts/eco_picture.py
 
 # THE BASE BY CLASS
 # The same reports on the base at 870 MHz, with its own constraints and views.

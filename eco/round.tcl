@@ -53,9 +53,9 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / $cells}]
 }
 
-# Cells of the path's data part, each with its own stage delay, slowest
-# first. Registers and macros stay as they are: they are sinks of the clock
-# tree.
+# Cells of the path's data part, each with its output pin and stage delay,
+# slowest first. Registers and macros stay as they are: they are sinks of
+# the clock tree.
 proc path_stages {path} {
   set stages {}
   set previous ""
@@ -66,34 +66,64 @@ proc path_stages {path} {
       set inst [get_property $pin instance]
       set cell [get_property $inst ref_name]
       if {![regexp {^(DFF|SDF|ICG|fakeregfile)} $cell]} {
-        lappend stages [list [get_full_name $inst] $cell [expr {$arrival - $previous}]]
+        lappend stages [list [get_full_name $inst] $cell [get_full_name $pin] [expr {$arrival - $previous}]]
       }
     }
     set previous $arrival
   }
-  return [lsort -real -decreasing -index 2 $stages]
+  return [lsort -real -decreasing -index 3 $stages]
 }
 
-# Takes the worst endpoint at SS and swaps the slowest cell of its path that
-# has a faster flavour, until every endpoint meets the target slack. A swap
-# is kept only if it gains at that endpoint and hold at FF stays at or above
-# the floor; a cell refused once is not tried again. Every kept swap is
-# logged with the path that asked for it.
-proc swap_failing_paths {target floor limit slvt_limit} {
+# The cells of every path to an endpoint within the window of the target,
+# worst path first. The window reaches past the target because this timer
+# and the sign-off's can rank an endpoint's paths differently by a few ps.
+proc endpoint_stages {end target window} {
+  set stages {}
+  set paths [find_timing_paths -path_delay max -scene SS -to [pin_or_port $end] -slack_max [expr {$target + $window}] \
+    -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
+  foreach path $paths {
+    foreach stage [path_stages $path] {
+      if {[lsearch -exact -index 0 $stages [lindex $stage 0]] < 0} {
+        lappend stages [concat $stage [list [get_full_name [get_property $path startpoint]]]]
+      }
+    }
+  }
+  return $stages
+}
+
+proc slack_through {pin end} {
+  set paths [find_timing_paths -path_delay max -scene SS -through [get_pins $pin] -to [pin_or_port $end] -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Takes the worst endpoint at SS and swaps the slowest cell of its paths
+# that has a faster flavour, until every endpoint meets the target slack. A
+# swap is kept only if its own path to that endpoint gains, the worst setup
+# slack does not fall below where it was (or the target), and hold at FF
+# stays at or above the floor, or at the round's start where that is lower.
+# A cell refused once is not tried again, and an endpoint with no cell left
+# is passed over. Every kept swap is logged with the path that asked for it.
+proc swap_failing_paths {target window floor limit slvt_limit} {
+  set floor [expr {min($floor, $::round_start_hold)}]
   set refused {}
+  set exhausted {}
   set swaps 0
   while {$swaps < $limit} {
-    set paths [find_timing_paths -path_delay max -scene SS -slack_max $target -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
+    set end ""
+    foreach path [find_timing_paths -path_delay max -scene SS -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $exhausted $name]} {
+        set end $name
+        set slack [get_property $path slack]
+        break
+      }
+    }
+    if {$end eq ""} {
       break
     }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
     set done 0
-    foreach stage [path_stages $path] {
-      lassign $stage name cell delay
+    foreach stage [endpoint_stages $end $target $window] {
+      lassign $stage name cell pin delay start
       set faster [faster_flavour $cell]
       if {$faster eq "" || [dict exists $refused $name]} {
         continue
@@ -101,23 +131,27 @@ proc swap_failing_paths {target floor limit slvt_limit} {
       if {[string match *_SL $faster] && [slvt_share] >= $slvt_limit} {
         continue
       }
+      set worst [worst_slack -max -scene SS]
+      set before [slack_through $pin $end]
       replace_cell [get_cells $name] $faster
-      set after [get_property [lindex [find_timing_paths -path_delay max -scene SS -to [pin_or_port $end] -group_path_count 1] 0] slack]
+      set after [slack_through $pin $end]
+      set worst_after [worst_slack -max -scene SS]
       set hold [worst_slack -min -scene FF]
-      if {$after <= $slack + 0.1 || $hold < $floor} {
+      if {$after <= $before + 0.1 || $worst_after < min($worst, $target) - 0.05 || $hold < $floor} {
         replace_cell [get_cells $name] $cell
         dict set refused $name 1
         continue
       }
-      lappend ::round_changes [list resized $name $cell $faster $start $end $slack $after]
-      puts [format "swap %s %s -> %s: %s -> %s from %.1f to %.1f ps, hold %.1f ps" $name $cell $faster $start $end $slack $after $hold]
+      lappend ::round_changes [list resized $name $cell $faster $start $end $before $after]
+      puts [format "swap %s %s -> %s: %s -> %s from %.1f to %.1f ps, worst %.1f ps, hold %.1f ps" \
+        $name $cell $faster $start $end $before $after $worst_after $hold]
       incr swaps
       set done 1
       break
     }
     if {!$done} {
-      puts [format "no cell left to swap on %s -> %s at %.1f ps" $start $end $slack]
-      break
+      puts [format "no cell left to swap for %s at %.1f ps" $end $slack]
+      dict set exhausted $end 1
     }
   }
   puts [format "threshold voltage swaps: %d, setup %.1f ps at SS, hold %.1f ps at FF, SLVT %.2f%%" \
