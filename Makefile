@@ -84,8 +84,10 @@ $(TOP_GDS): $(TOP_ROUTED_DEF) $(SLICE_GDS) $(SLICE_LEF) scripts/merge_gds.py
 # STAMPS
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the content of the
 # inputs or the settings change, so that a stage never reruns on dates alone.
-stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).new && \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# The new copy is named by the shell's process, because the steps of make
+# signoff can stamp the same file at once.
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).$$$$.new && \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 
 SYNTH_SETTINGS := $(SYNTH_VERSION) $(SLOW_LIBS) $(MACRO_LIBS) $(KIT_LEFS) $(DONT_USE) $(SYNTH_AIM)
 
@@ -188,6 +190,9 @@ TOP_FINAL_NETLIST := $(BUILD)/afd_top/final/afd_top.v
 # TIMING ECO
 include eco/eco.mk
 
+# VIEWS OF THE TOP
+include scripts/top_views.mk
+
 # HAND-OFF VIEWS
 include scripts/handoff.mk
 
@@ -221,35 +226,77 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-flow-bad slvt
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
 
-# Every level to GDS, the slice first, then the whole sign-off of each and the
-# checks that read the signed-off layouts. The 900 MHz revision follows, as its
-# round 0 reads the parasitics of the base's sign-off. Every step runs, and
-# the target fails if any of them failed.
+# Every level to GDS first. Then each sign-off run and each check of make
+# signoff is a step of its own, and steps run side by side where their inputs
+# allow: a revision's round 0 reads the parasitics of its base's sign-off,
+# and a top's levels check reads its slice's run. A step that fails is
+# recorded and the others still run. The target fails if any step failed.
 SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 3
 # --release for the release run, which also fails on an open item.
 SIGNOFF_FLAGS ?=
+STEPS := $(BUILD)/signoff_steps
+
+# $(call signoff_step,NAME,COMMANDS)
+signoff_step = mkdir -p $(STEPS) && rm -f $(STEPS)/$(1).log $(STEPS)/$(1).verdict && \
+	echo "step $(1) starts, log in $(STEPS)/$(1).log" && \
+	if ( $(2) ) > $(STEPS)/$(1).log 2>&1; then echo pass > $(STEPS)/$(1).verdict; else echo fail > $(STEPS)/$(1).verdict; fi && \
+	echo "step $(1): $$(cat $(STEPS)/$(1).verdict)"
+signoff_run = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$(1).toml
+
+routed_simulations = $(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
+	TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
+	-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST)
+
+SIGNOFF_STEPS := base-slice base-top base-flat base-routed base-simulations \
+	eco-slice eco-top eco-flat eco-routed eco-simulations eco-frozen eco-equiv \
+	950-slice 950-top 950-flat 950-routed 950-simulations 950-frozen 950-equiv \
+	top-views
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-base-slice:
+	@$(call signoff_step,base-slice,$(call signoff_run,afd_slice))
+step-base-top: step-base-slice
+	@$(call signoff_step,base-top,$(call signoff_run,afd_top))
+step-base-flat: step-base-top
+	@$(call signoff_step,base-flat,$(MAKE) flat-timing)
+step-base-routed: step-base-top
+	@$(call signoff_step,base-routed,$(MAKE) check-routed)
+step-base-simulations:
+	@$(call signoff_step,base-simulations,$(routed_simulations))
+
+# $(call revision_steps,STEP,SUFFIX,SLICE_SIGNOFF,TOP_SIGNOFF,BAD_INPUT_TARGETS)
+define revision_steps
+step-$(1)-slice: step-base-slice
+	@$$(call signoff_step,$(1)-slice,$$(MAKE) eco-slice$(2) && $$(call signoff_run,$(3)))
+step-$(1)-top: step-base-top step-$(1)-slice
+	@$$(call signoff_step,$(1)-top,$$(MAKE) eco-top$(2) && $$(call signoff_run,$(4)))
+step-$(1)-flat: step-$(1)-top
+	@$$(call signoff_step,$(1)-flat,$$(MAKE) flat-timing-eco$(2))
+step-$(1)-routed: step-$(1)-top
+	@$$(call signoff_step,$(1)-routed,$$(MAKE) check-routed-eco$(2))
+step-$(1)-simulations: step-$(1)-top
+	@$$(call signoff_step,$(1)-simulations,$$(MAKE) routed-simulations-eco$(2))
+step-$(1)-frozen: step-$(1)-top
+	@$$(call signoff_step,$(1)-frozen,$$(MAKE) check-frozen$(2) $(5))
+step-$(1)-equiv: step-$(1)-top
+	@$$(call signoff_step,$(1)-equiv,$$(MAKE) equiv-eco$(2) $(6))
+endef
+$(eval $(call revision_steps,eco,,afd_slice_eco,afd_top_eco,check-frozen-bad,equiv-eco-bad))
+$(eval $(call revision_steps,950,-950,afd_slice_950,afd_top_950,,))
+
+step-top-views: step-base-flat step-eco-flat step-950-flat
+	@$(call signoff_step,top-views,$(MAKE) check-top-views check-top-views-eco check-top-views-950 check-top-views-bad)
 
 signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
-	@failed=; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_slice.toml || failed="$$failed afd_slice"; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_top.toml || failed="$$failed afd_top"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) check-routed || failed="$$failed check-routed"; \
-	$(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
-		TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
-		-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST) || failed="$$failed routed-simulations"; \
-	if $(MAKE) eco-slice; then \
-		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_slice_eco.toml || failed="$$failed afd_slice_eco"; \
-	else failed="$$failed eco-slice"; fi; \
-	if $(MAKE) eco-top; then \
-		signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/afd_top_eco.toml || failed="$$failed afd_top_eco"; \
-	else failed="$$failed eco-top"; fi; \
-	$(MAKE) flat-timing-eco || failed="$$failed flat-timing-eco"; \
-	$(MAKE) check-routed-eco || failed="$$failed check-routed-eco"; \
-	$(MAKE) routed-simulations-eco || failed="$$failed routed-simulations-eco"; \
-	$(MAKE) check-frozen check-frozen-bad || failed="$$failed check-frozen"; \
-	$(MAKE) equiv-eco equiv-eco-bad || failed="$$failed equiv-eco"; \
+	@rm -rf $(STEPS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
+	@failed=; for step in $(SIGNOFF_STEPS); do \
+		grep -qx pass $(STEPS)/$$step.verdict 2>/dev/null || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff fails:$$failed"; exit 1; fi
+	@echo "signoff: every step passed"
 
 FORCE:
 

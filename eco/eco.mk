@@ -42,7 +42,7 @@ eco_round = mkdir -p $(5) && echo "$(notdir $(1:.tcl=)), log in $(5)/round.log" 
 # The router's own extraction reads up to 7 ps more setup slack loss than the
 # sign-off's on the slice, so rounds are extracted as the sign-off does.
 eco_extract = env FLOW_HOME=$(FLOW_HOME) ECO_DEF=$(1) ECO_SPEF=$(2) ECO_LEFS="$(3)" \
-	$(EXTRACT_TOOL) -exit eco/extract.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -3 $(2:.spef=_extract.log); exit 1; }
+	$(EXTRACT_TOOL) -exit scripts/extract.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -3 $(2:.spef=_extract.log); exit 1; }
 
 # ROUND RULES
 # $(call eco_round_rules,PREFIX,LEVEL,ROUND,SCRIPT,SDC_FUNC,ENVIRONMENT,LEFS,GDS_CELLS,REPORT_ENVIRONMENT,TARGET)
@@ -59,7 +59,7 @@ $$($(1))/$(2)/$(3)/inputs.sha256: $$($(1)_$(2)_LAST)/$(2).odb $$(subst %c,SS,$$(
 $$($(1))/$(2)/$(3)/final/$(2).odb $$($(1))/$(2)/$(3)/final/$(2).def $$($(1))/$(2)/$(3)/final/$(2).v $$($(1))/$(2)/$(3)/changes.tsv &: $$($(1))/$(2)/$(3)/inputs.sha256
 	@$$(call eco_round,$(4),$$($(1)_$(2)_$(3)_START),$$($(1)_$(2)_$(3)_START_SPEF),$(5),$$($(1))/$(2)/$(3),$(6))
 
-$$($(1))/$(2)/$(3)/final/$(2).spef: $$($(1))/$(2)/$(3)/final/$(2).def eco/extract.tcl
+$$($(1))/$(2)/$(3)/final/$(2).spef: $$($(1))/$(2)/$(3)/final/$(2).def scripts/extract.tcl
 	@$$(call eco_extract,$$<,$$@,$(7))
 
 $$($(1))/$(2)/$(3)/summary.txt: $$($(1))/$(2)/$(3)/final/$(2).v $$($(1))/$(2)/$(3)/final/$(2).spef $(ECO_REPORT_FILES)

@@ -1,5 +1,5 @@
 # HAND-OFF
-# Both revisions of both levels under build/handoff/REVISION/LEVEL, from the
+# Every revision of both levels under build/handoff/REVISION/LEVEL, from the
 # routed databases and the sign-off runs that judged them. The manifest lists
 # every file with its checksum and the run that made it. Parasitics come from
 # the sign-off's extraction, and each mode's constraints as the sign-off read
@@ -30,8 +30,10 @@ handoff:
 	@mkdir -p $(HANDOFF)
 	@printf 'file\tsha256 (first 16)\tmade by\n' > $(HANDOFF)/manifest.tsv
 	@$(call handoff_level,base,afd_slice,$(SLICE_PNR)/final,afd_slice,$(SLICE_VIEWS))
-	@$(call handoff_level,base,afd_top,$(TOP_PNR)/final,afd_top,)
+	@$(call handoff_level,base,afd_top,$(TOP_PNR)/final,afd_top,$(TOP_VIEWS))
 	@$(call handoff_level,eco,afd_slice,$(ECO_SLICE),afd_slice_eco,$(ECO_SLICE_VIEWS))
-	@$(call handoff_level,eco,afd_top,$(ECO_TOP),afd_top_eco,)
+	@$(call handoff_level,eco,afd_top,$(ECO_TOP),afd_top_eco,$(ECO_TOP_VIEW_DIR))
+	@$(call handoff_level,eco_950,afd_slice,$(ECO950_SLICE),afd_slice_950,$(ECO950_SLICE_VIEWS))
+	@$(call handoff_level,eco_950,afd_top,$(ECO950_TOP),afd_top_950,$(ECO950_TOP_VIEW_DIR))
 	@printf 'commit\t%s%s\n' "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/manifest.tsv
 	@echo "hand-off in $(HANDOFF), $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 2)) files listed in $(HANDOFF)/manifest.tsv"
