@@ -7,6 +7,7 @@ BUILD := build
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
