@@ -8,10 +8,13 @@ what the chip needs to provide and what it gets back.
 Revisions
 ---------
 
-Two revisions ship. They have the same netlist, placement, routing and GDS,
-because the 900 MHz revision's timing already held on the base's routed
-databases and its ECO took no round (``runs/eco.rst``). They differ in the
-clock they are signed off at and in their constraints.
+Three revisions ship. The base and the 900 MHz revision have the same netlist,
+placement, routing and GDS, because the 900 MHz timing already held on the
+base's routed databases and its ECO took no round. The 950 MHz revision is the
+same layout with 49 cells of each slice and 16 cells of the top swapped to a
+faster threshold voltage: no cell moved and no wire changed
+(``runs/eco.rst``). Each revision is signed off at its own clock, with its own
+constraints, and its views are for that clock only.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +27,24 @@ clock they are signed off at and in their constraints.
      - 870 MHz (1.149 ns)
      - the current pipe clock
      - ``constraints/``
-   * - ECO
+   * - 900 MHz
      - 900 MHz (1.111 ns)
      - once the pipe clock rises for the next stepping
      - ``constraints/`` with ``eco/afd_900mhz.patch``
+   * - 950 MHz
+     - 950.6 MHz (1.052 ns)
+     - a faster pipe clock
+     - ``constraints/`` with ``eco/afd_950mhz.patch``
 
-The ECO revision's sign-off passes every check but the frozen comparison,
+The 900 MHz revision's sign-off passes every check but the frozen comparison,
 which the sign-off command cannot make on a layout equal to its start. The
 README lists this as open.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is the pipe clock, 870 MHz for the base and 900 MHz for the ECO
-  revision. ``hclk`` is the fabric clock, 400 MHz. They are asynchronous, and
+- ``clk`` is the pipe clock, 870 MHz for the base, 900 MHz and 950.6 MHz for
+  the two ECO revisions. ``hclk`` is the fabric clock, 400 MHz. They are asynchronous, and
   the block contains every crossing between them.
 - Balance the chip's clocks to the block's insertion delay, from its clock pin
   to its registers, below. The slices' registers lie within 26 ps of the top's
@@ -87,8 +94,9 @@ Data paths
   every one of the 512 queues once per interval.
 - Port timing budgets are shares of the ``clk`` period outside the block, so
   they scale with the revision: descriptors 40% (460 ps at 870 MHz, 444 ps at
-  900 MHz), decisions 45% (517 and 500 ps), the depth stream 55% (632 and
-  611 ps), AHB-Lite 50% of the ``hclk`` period (1,250 ps). They count from the
+  900 MHz, 421 ps at 950 MHz), decisions 45% (517, 500 and 473 ps), the depth
+  stream 55% (632, 611 and 579 ps), AHB-Lite 50% of the ``hclk`` period
+  (1,250 ps). They count from the
   mean clock arrival at the block's registers, and inputs are expected from a
   register near the block edge. Hold is met with 0 ps outside.
 
@@ -126,9 +134,12 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` gathers both revisions under ``build/handoff/REVISION/LEVEL``
-after ``make signoff``, with ``manifest.tsv`` naming each file's checksum and
-the run that made it.
+``make handoff`` gathers every revision under ``build/handoff/REVISION/LEVEL``
+(``base``, ``eco`` for 900 MHz, ``eco_950``) after ``make signoff``, with
+``manifest.tsv`` naming each file's checksum and the run that made it. A
+revision's views are for its own clock: the Liberty files hold no period, but
+the sign-off, the flat timing and the check of the views below were made at
+that clock only.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +158,26 @@ the run that made it.
      - as the sign-off read them at SS
    * - LEF, Liberty at SS, TT and FF
      - yes, written one corner a session
-     - not built
+     - yes, written one corner a session, with the slices' views inside
 
 The written SDC has the port delays resolved against a register's clock pin
 (``-reference_pin``), which keeps them at the mean clock arrival at every
 corner. ASAP7 has one set of extraction rules, so the three SPEF files of a
 level are equal.
+
+The top's LEF obstructs M1 to M7 and the implant layers over the outline but
+the north-east keep-out, which it leaves open, so that the chip can place its
+process and thermal monitor there and route to it. The kit's technology LEF
+has no overlap layer, so the footprint stays a rectangle, and the monitor is
+placed as a fixed instance over the block's outline.
+
+The top's Liberty views carry the block's 5% OCV in their setup and hold
+checks but not in their delay arcs. The chip derates the block's instance as
+its own cells and adds no check derate. Port budgets count from the mean clock
+arrival at the block's registers, not from the view's clock pin, which lies
+before the block's clock tree of about 350 ps at SS. The views are written
+from an extraction of the top made as the sign-off makes it.
+``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
+wrapper of each view at SS and FF with the port budgets and compares the worst
+slack of each port group with flat timing of both levels; on the base the two
+agree within 3 ps, and the check fails beyond 5 ps.

@@ -256,3 +256,244 @@ revision's netlists.
 In the release run (``signoff.rst``) both revisions were signed off again with
 ``--release``, under which an open item fails: the two 900 MHz configurations
 failed on these items alone, and every other check passed.
+
+950 MHz timing ECO
+==================
+
+The third revision takes the same signed-off routed databases of the base to
+1.052 ns (950.6 MHz), under the rules of the 900 MHz revision: RTL, floorplan,
+pins, macros, clock tree and grid frozen, at most 4% of each level's instances
+added, resized or moved over all rounds (515 in the slice, 967 at the top), and
+SLVT at most 25% of each level's cells.
+
+Method
+------
+
+- The constraints are the base's with ``eco/afd_950mhz.patch`` applied to a
+  copy in ``build/eco_950/constraints``: the core period is 1052 ps, and the
+  port budgets follow it as shares. The setup uncertainty stays at 34.5 ps,
+  because the specification's clock entry (1.149 ns, 34.5 ps) binds first, so
+  every setup slack here is 2.9 ps worse than with 3% of 1.052 ns (31.6 ps).
+  Hold uncertainty is 8 ps, scan shift 10 ns.
+- Round 0 is the routed base timed at 1.052 ns, as for 900 MHz. Each later
+  round is a script of its own (``eco/afd_slice_950_round1.tcl``,
+  ``eco/afd_top_950_round1.tcl``) that make runs on the previous round's
+  database: the changes, legalization with every unchanged cell locked,
+  routing of the nets whose pins changed or moved, fill, and the database,
+  DEF and netlist (``eco/round.tcl``). Make then extracts the round's DEF,
+  reports it by class and merges its GDS.
+- The rounds' extraction is made as the sign-off makes it, with the
+  platform's via resistances on the cut layers (``scripts/extract.tcl``). On
+  the base DEF it gives the sign-off's SPEF line for line. The router's own
+  extraction, which the base flow writes, put the slice's worst endpoint at
+  1.052 ns 7.4 ps lower (-44.9 against -37.5 ps, 273 drivers unannotated), so
+  round reports read from it would not match the sign-off.
+- A round's own timer and the sign-off's differ by a few ps on single arcs
+  (the slice's worst endpoint read -40.6 ps in the round against -37.5 ps in
+  the report). The swap rule therefore takes candidates from every path to an
+  endpoint within 10 ps of the target, and the figures below are all from the
+  reports, which give the sign-off's numbers.
+
+Order of changes
+----------------
+
+Round 0 missed by 37.5 ps on 21 endpoints in the slice and by 11.7 ps on 13
+endpoints at the top. Every failing path is an adder or compare chain with RVT
+and LVT cells on it, and the slice's SLVT share was 1.3%, so a threshold
+voltage swap came first: it keeps the cell's footprint and pins, so it moves
+no cell and no wire, the parasitics stay valid, and legalization and routing
+have nothing to do. Sizing, then buffering and cloning, were kept for paths
+that swaps could not close. We expected about 50 swaps in the slice and 20 at
+the top, under a tenth of each budget.
+
+The swap rule (``swap_failing_paths`` in ``eco/round.tcl``) takes the worst
+endpoint at SS and swaps the slowest cell on its paths that has a faster
+flavour (RVT to LVT, LVT to SLVT). A swap is kept only if its own path gains,
+the worst setup slack does not fall, and hold at FF stays at or above the
+base's (+6.4 ps slice, +13.5 ps top) or the round's start where that is
+lower. Registers, clock cells and register files are never swapped. It stops
+when every endpoint has 3 ps in hand. Each kept swap is written to the round's
+``changes.tsv`` with the path that asked for it.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold WNS FF (ps)
+     - failing endpoints
+     - added
+     - resized
+     - moved
+     - changed in total
+     - share of the 4% budget
+     - SLVT
+     - what the round did
+   * - 0
+     - -37.5
+     - -359.5
+     - +6.4
+     - 21
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 515
+     - 1.34%
+     - timing only: 8 endpoints of the multiply and compare, 13 of the
+       row minimum and the share scaling fail
+   * - 1
+     - +4.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 49
+     - 0
+     - 49 of 12,890 (0.38%)
+     - 49 of 515 (9.5%)
+     - 1.58%
+     - 52 swaps on 49 cells (22 RVT to LVT, 30 LVT to SLVT), no cell
+       moved, no net routed again
+
+Round 0 by class (``build/eco_950/afd_slice/round0/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    multiply_compare         384      -37.5     -238.2        8        21.9
+    other                   2451      -19.0     -121.3       13        17.4
+    ports                    247      132.6        0.0        0         6.4
+    register_files           254      462.6        0.0        0        15.5
+    scan                    3025      520.3        0.0        0         8.9
+    sketch_loop             1280       68.6        0.0        0        22.9
+    scan (shift)            7641     6320.3        0.0        0         6.4
+
+The worst path is the 900 MHz one, the random draw into the decision's
+multiply, now 37.5 ps short. The ``other`` class fails in the row minimum
+(``u_minimum.carried`` into ``u_minimum.estimate``) and in the fair-share
+scaling (``u_share.fraction4`` into ``u_share.scaled5``). Round 1 by class::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    multiply_compare         384        4.1        0.0        0        21.9
+    other                   2451       16.2        0.0        0        17.4
+    ports                    247      132.6        0.0        0         6.4
+    register_files           254      462.6        0.0        0        15.5
+    scan                    3025      520.3        0.0        0         8.9
+    sketch_loop             1280       68.6        0.0        0        22.9
+    scan (shift)            7641     6320.3        0.0        0         6.4
+
+From the round's log and report::
+
+    swap _15652_ AO332x1_ASAP7_75t_R -> AO332x1_ASAP7_75t_L: u_share.fraction4[4]$_DFF_P_/QN -> u_share.scaled5[23]$_DFF_P_/D from -40.6 to -21.1 ps
+    swap _13340_ AO32x1_ASAP7_75t_L -> AO32x1_ASAP7_75t_SL: u_decide.draw_line[82]$_DFF_P_/QN -> u_decide.product_low8[21]$_DFF_P_/D from -37.8 to -27.7 ps
+    threshold voltage swaps: 52, setup 3.5 ps at SS, hold 6.6 ps at FF, SLVT 1.58%
+    legalization: 49 changed cells keep their footprint and sites
+    routing: no net touched, the wiring stays as routed
+
+    Startpoint: u_minimum.estimate[1]$_DFF_P_
+    Endpoint: u_decide.product_high8[20]$_DFF_P_
+                            1147.1   data arrival time
+                            1151.2   data required time
+                               4.1   slack (MET)
+
+Hold did not move at any class's worst endpoint. The worst hold path is still
+the controller input port ``ctl_write_fair[3]`` (+6.4 ps, the base's figure).
+
+The slice changed in the middle rows only, where the decision and share
+arithmetic are placed (``runs/afd_slice_950_changes.png``, each changed cell
+marked by a red square 3 um wide).
+
+Top
+---
+
+The top is timed with the views of the 950 MHz slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - hold WNS FF (ps)
+     - failing endpoints
+     - added
+     - resized
+     - moved
+     - changed in total
+     - share of the 4% budget
+     - SLVT
+     - what the round did
+   * - 0
+     - -11.7
+     - -57.7
+     - +13.1
+     - 13
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 967
+     - 1.31%
+     - timing only: the PI step (``u_step``) fails
+   * - 1
+     - +3.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 16
+     - 0
+     - 16 of 24,183 (0.07%)
+     - 16 of 967 (1.7%)
+     - 1.32%
+     - 16 swaps (15 RVT to LVT, 1 LVT to SLVT) in the PI step and the drop
+       counters' adders, no cell moved, no net routed again
+
+Round 0 by class (``build/eco_950/afd_top/round0/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4728      -11.7      -57.7       13        17.2
+    crossings               1057      844.6        0.0        0           -
+    fabric                   467     2197.5        0.0        0        26.1
+    ports                   2062      144.0        0.0        0        13.6
+    scan                    6439      382.0        0.0        0        13.5
+    slices_0_5               621      212.2        0.0        0        47.2
+    slices_6_7               216      258.3        0.0        0        65.3
+    scan (shift)            8864      980.0        0.0        0        13.1
+
+Round 1 by class::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4728        3.1        0.0        0        17.2
+    crossings               1057      844.6        0.0        0           -
+    fabric                   467     2197.5        0.0        0        26.1
+    ports                   2062      144.0        0.0        0        13.6
+    scan                    6439      382.0        0.0        0        13.5
+    slices_0_5               621      212.2        0.0        0        47.2
+    slices_6_7               216      258.3        0.0        0        65.3
+    scan (shift)            8864      980.0        0.0        0        13.1
+
+A first form of the rule swapped only on each endpoint's worst path in the
+round's own timer. It stopped at +0.9 ps in the report, because that timer
+ranked another path first at ``u_step.part_b_high[28]`` whose cells were
+already SLVT, while the report's worst path to the same endpoint, from
+``u_step.error_before[8]``, was still RVT. The window of 10 ps closed that
+gap with one more swap::
+
+    Startpoint: u_step.gain_a[9]$_DFF_P_
+    Endpoint: u_step.part_a_high[21]$_DFF_P_
+                            1341.8   data arrival time
+                            1344.8   data required time
+                               3.1   slack (MET)
+
+Hold at FF is +13.1 ps, 0.4 ps under the base's +13.5 ps, on the shift-mode
+path from ``scan_in[30]`` through one buffer into ``u_slice7/scan_in[2]``. No
+round changed it. It moved with the slice's views: the 950 MHz views are
+written from the slice's round-1 extraction, which is the sign-off's, while
+the base's and the 900 MHz views come from the router's extraction, and the
+hold time that the FF view gives ``scan_in[2]`` is 2.0 ps larger. The same
+path read +14.2 ps with the base's views. Flat timing, which reads the
+sign-off's extraction of both levels, gives the figure that counts (below).

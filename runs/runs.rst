@@ -304,9 +304,108 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - as the main build, byte for byte
      - 0fc8b92
+   * - eco950-round0-slice
+     - afd_slice
+     - 950 MHz round 0: the routed base timed at 1.052 ns, sign-off's
+       parasitics
+     - -37.5
+     - -359.5
+     - +6.4 (FF)
+     - 
+     - 
+     - 21 failing endpoints
+     - 6239f9e
+   * - eco950-round1-slice-first
+     - afd_slice
+     - 950 MHz round 1, first swap rule: 47 cells swapped; its sign-off run
+       passed and was replaced by the next
+     - +4.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 
+     - 47 of 515
+     - 6239f9e
+   * - eco950-round0-top
+     - afd_top
+     - 950 MHz round 0 with the 950 MHz slice's views
+     - -11.7
+     - -57.7
+     - +13.1 (FF)
+     - 
+     - 
+     - 13 failing endpoints
+     - 6239f9e
+   * - eco950-round1-top-first
+     - afd_top
+     - 950 MHz round 1, first swap rule with the hold floor at the round's
+       start: stopped on an endpoint whose worst path in the round's timer
+       was all SLVT (``eco.rst``)
+     - +0.9
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 
+     - 15 of 967
+     - 6239f9e with that change
+   * - eco950-round1-slice
+     - afd_slice
+     - 950 MHz round 1: 52 threshold voltage swaps on 49 cells, nothing moved
+       or routed
+     - +4.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 
+     - 49 of 515, SLVT 1.58%
+     - 3161ecb
+   * - eco950-round1-top
+     - afd_top
+     - 950 MHz round 1: 16 threshold voltage swaps, nothing moved or routed
+     - +3.1
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 
+     - 16 of 967, SLVT 1.32%
+     - 3161ecb
+   * - slice-950-signoff
+     - afd_slice
+     - full sign-off of the 950 MHz slice with ``--record``: SIGNOFF PASS
+       (frozen: 0 added, 49 resized, 0 moved, 0 nets rerouted)
+     - +4.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - 10,721.5 um2 die, 99.9 mW
+     - 3161ecb
+   * - top-950-signoff
+     - afd_top
+     - full sign-off of the 950 MHz top with ``--record``: SIGNOFF PASS
+       (frozen: 0 added, 16 resized, 0 moved, 0 nets rerouted; levels on
+       ``slice-950-signoff``)
+     - +3.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - 179,509.9 um2 die, 808.7 mW with the slices
+     - 3161ecb
+   * - drc-seed11-slice-950
+     - afd_slice
+     - DRC alone on the 950 MHz GDS with ``--seed 11``, 36 other windows of
+       126
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the kit's stock markers
+     - 
+     - d1db3ca
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
 ``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both
 levels, flat timing and the worst paths by class), ``eco.rst`` (the 900 MHz
-timing ECO).
+and 950 MHz timing ECOs).

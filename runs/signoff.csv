@@ -13,6 +13,21 @@ afd_slice,setup_slack_ns,0.059523
 afd_slice,synth_cells,10940
 afd_slice,timed_endpoints,15282
 afd_slice,wire_length_um,113219
+afd_slice_950,bench_decision_rate_pct,100
+afd_slice_950,bench_latency_cycles,12
+afd_slice_950,cell_area_um2,2040.28
+afd_slice_950,core_area_um2,9972.72
+afd_slice_950,die_area_um2,10721.5
+afd_slice_950,eco_changed_cells,49
+afd_slice_950,excepted_endpoints,0
+afd_slice_950,exceptions,4
+afd_slice_950,hold_slack_ns,0.006427
+afd_slice_950,period_ns,1.052
+afd_slice_950,power_mw,99.8831
+afd_slice_950,setup_slack_ns,0.004119
+afd_slice_950,synth_cells,10940
+afd_slice_950,timed_endpoints,15282
+afd_slice_950,wire_length_um,113219
 afd_slice_eco,bench_decision_rate_pct,100
 afd_slice_eco,bench_latency_cycles,12
 afd_slice_eco,cell_area_um2,2040.28
@@ -42,6 +57,22 @@ afd_top,setup_slack_ns,0.085314
 afd_top,synth_cells,17721
 afd_top,timed_endpoints,29076
 afd_top,wire_length_um,202608
+afd_top_950,bench_decision_rate_pct,100
+afd_top_950,bench_latency_cycles,12
+afd_top_950,cell_area_um2,3931.92
+afd_top_950,core_area_um2,175649
+afd_top_950,die_area_um2,179510
+afd_top_950,eco_changed_cells,16
+afd_top_950,excepted_endpoints,4238
+afd_top_950,exceptions,18
+afd_top_950,hold_slack_ns,0.013451
+afd_top_950,max_delays_ns,4.701
+afd_top_950,period_ns,1.052
+afd_top_950,power_mw,808.741
+afd_top_950,setup_slack_ns,0.003084
+afd_top_950,synth_cells,17721
+afd_top_950,timed_endpoints,29076
+afd_top_950,wire_length_um,202608
 afd_top_eco,bench_decision_rate_pct,100
 afd_top_eco,bench_latency_cycles,12
 afd_top_eco,cell_area_um2,3931.92
