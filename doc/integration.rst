@@ -124,8 +124,9 @@ Physical
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
 - Static IR drop: the specification's 3% per rail is shared out as 1.0% for
   the top's grid and 2.0% for each slice's. The top measured 0.35% on VDD and
-  0.41% on VSS, the slice 0.99% at 870 MHz and 1.02% at 900 MHz, so the chip's
-  grid above M7 has about 1.6% left.
+  0.41% on VSS (0.45% at 950 MHz), the slice 0.99% at 870 MHz, 1.02% at
+  900 MHz and 1.06% at 950 MHz, so the chip's grid above M7 has about 1.5%
+  left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
   and 4 in the top (1,634, 1,634, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
@@ -179,5 +180,6 @@ before the block's clock tree of about 350 ps at SS. The views are written
 from an extraction of the top made as the sign-off makes it.
 ``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
 wrapper of each view at SS and FF with the port budgets and compares the worst
-slack of each port group with flat timing of both levels; on the base the two
-agree within 3 ps, and the check fails beyond 5 ps.
+slack of each port group with flat timing of both levels. The two agree within
+3.0 ps on every revision (2.2 ps at 950 MHz), and the check fails beyond
+5 ps.

@@ -497,3 +497,117 @@ the base's and the 900 MHz views come from the router's extraction, and the
 hold time that the FF view gives ``scan_in[2]`` is 2.0 ps larger. The same
 path read +14.2 ps with the base's views. Flat timing, which reads the
 sign-off's extraction of both levels, gives the figure that counts (below).
+
+Sign-off of the 950 MHz revision
+--------------------------------
+
+``signoff/afd_slice_950.toml`` and ``signoff/afd_top_950.toml`` hold the
+limits and checks of the 900 MHz configurations, the patched constraints, the
+workload run at 1.052 ns, a period goal of at most 1.052 ns, ``[frozen]`` on
+the base's routed DEF (ports, logic, clock tree, pins, pin order and outline)
+and the goal on ``cells_added + cells_resized + cells_moved`` (at most 515 and
+967). The top reads the 950 MHz slice's views and GDS, and its levels check
+reads that slice's run. Both full runs in the main build gave SIGNOFF PASS with
+no pending row::
+
+   PASS  frozen       6 of 6 items passed, 87 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS afd_slice_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       6 of 6 items passed, 252 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS afd_top_950: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The sign-off's own count of the changes and the project's agree
+(``make check-frozen-950``, which counts every instance of the DEF but fillers
+and tap cells against the base's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - afd_slice, sign-off
+     - afd_slice, project
+     - afd_top, sign-off
+     - afd_top, project
+   * - cells added
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells resized
+     - 49
+     - 49
+     - 16
+     - 16
+   * - cells moved
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells removed, nets rerouted
+     - 0, 0
+     - 
+     - 0, 0
+     - 
+   * - share of the 4% budget
+     - 49 of 515
+     - 49 of 515
+     - 16 of 967
+     - 16 of 967
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - afd_slice
+     - afd_top
+   * - setup slack, SS
+     - +4.1 ps
+     - +3.1 ps
+   * - hold slack, FF
+     - +6.4 ps
+     - +13.5 ps
+   * - power at TT, workload at 1.052 ns
+     - 99.9 mW (93.9 mW at 1.149 ns)
+     - 808.7 mW, the slices included (760.4 mW at 1.149 ns)
+   * - leakage at TT
+     - 1.5509 mW (1.5506 mW in the base)
+     - 0.00841 mW, the top's own cells (0.00839 mW in the base)
+   * - IR drop
+     - 1.06% VDD, 0.97% VSS (share 2.0%)
+     - 0.37% VDD, 0.45% VSS (share 1.0%)
+   * - SLVT share
+     - 1.6%
+     - 1.3%
+   * - DRC markers beyond the kit's stock ones
+     - 0
+     - 0
+
+The register files' view gives 1.5468 mW of the slice's leakage at TT in both
+runs (the sign-off's ``power/instances.tsv``), so the swaps show in the
+standard cells' share alone: 3.84 uW in the base and 4.06 uW at 950 MHz, 6%
+more for 30 new SLVT and 22 new LVT cells. The rise in total power follows the
+clock.
+
+The sign-off gives the top +13.5 ps of hold at FF, the base's figure, where
+the class report of round 1 read +13.1 ps on the shift-mode path into
+``u_slice7/scan_in[2]``.
+
+Flat timing at 1.052 ns (``make flat-timing-eco-950``, both levels with
+their sign-off parasitics) passes in every mode and corner::
+
+    func   SS  PASS setup 3.1 ps (TNS 0.0)  hold 30.2 ps (TNS 0.0)  across slices setup 215.1 hold 46.9
+    func   FF  PASS setup 285.3 ps (TNS 0.0)  hold 13.4 ps (TNS 0.0)  across slices setup 440.1 hold 15.0
+    shift  FF  PASS setup 1071.3 ps (TNS 0.0)  hold 13.4 ps (TNS 0.0)  across slices setup 6449.1 hold 15.1
+
+Hold in flat timing is +13.4 ps at FF, the base's flat figure, so no path
+lost hold margin across the hierarchy. The routed floorplan checks
+(``make check-routed-eco-950``), the routed scan shift of all 36 chains and
+the four-state reset simulation (``make routed-simulations-eco-950``), the
+comparison of macros and grid with the base (``make check-frozen-950``: 12
+macros and 23,315 grid lines of the slice, 8 slices and 185,555 grid lines of
+the top unchanged, and the slice's LEF equal to the base's) and the netlist
+proofs against the base (``make equiv-eco-950``, ``EQUIVALENT (mode strict)``
+at both levels) pass on the revision.

@@ -392,6 +392,41 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - 179,509.9 um2 die, 808.7 mW with the slices
      - 3161ecb
+   * - flat-timing-950
+     - both
+     - flat timing at 1.052 ns, both levels' sign-off parasitics, every mode
+       and corner
+     - +3.1
+     - 0
+     - +13.4 (FF)
+     - 
+     - 
+     - 
+     - ea40984
+   * - drc-seed11-top-950
+     - afd_top
+     - DRC alone on the 950 MHz GDS with ``--seed 11``, 372 other windows of
+       1,860
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond the kit's stock markers
+     - 
+     - 3161ecb
+   * - top-views
+     - afd_top
+     - the top's LEF and Liberty of each revision, timed in a one-instance
+       wrapper at SS and FF against flat timing at the ports
+       (``make check-top-views``, ``-eco``, ``-950``); the damaged copy is
+       refused
+     - within 2.2 ps of flat (base, 900 MHz), 2.2 ps (950 MHz)
+     - 
+     - within 3.0 ps of flat (base, 900 MHz), 1.0 ps (950 MHz)
+     - 
+     - 
+     - keep-out open on 13 layers
+     - ea40984
    * - drc-seed11-slice-950
      - afd_slice
      - DRC alone on the 950 MHz GDS with ``--seed 11``, 36 other windows of
@@ -402,7 +437,7 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 
      - 0 beyond the kit's stock markers
      - 
-     - d1db3ca
+     - 3161ecb
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

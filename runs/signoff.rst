@@ -434,6 +434,29 @@ Together with the first draws, at most 72 of the slice's 126 windows and at most
 the top's 1,860 have been checked, so most of each die has still not been
 seen by the deck.
 
+The 950 MHz revision has GDS of its own, since its swapped cells carry other
+implant layers. Each was checked once more with a third draw
+(``signoff run --only drc --seed 11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - markers beyond the kit's stock ones
+     - stock markers
+     - run time
+   * - afd_slice at 950 MHz
+     - 36 of 126
+     - 0
+     - 12,425
+     - 7 minutes at 4 cores
+   * - afd_top at 950 MHz
+     - 372 of 1,860
+     - 0
+     - 127,969
+     - 43 minutes at 4 cores
+
 Release run
 -----------
 

@@ -13,81 +13,89 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Release 1.0 holds two revisions of the same routed block: the base, signed off
-at 870 MHz, and the 900 MHz timing ECO revision. The base's routed databases
-already meet 1.111 ns, so the ECO took no round and both revisions share one
-netlist, layout and GDS. Both base levels give SIGNOFF PASS. The ECO levels pass
-every check but the sign-off's frozen comparison, which refuses a layout equal
-to its start, so they stand at SIGNOFF OPEN and are not signed off by the
-command (see Release 1.0).
+Release 1.1 holds three revisions of the routed block: the base, signed off at
+870 MHz, the 900 MHz revision, which is the base's layout under its own
+constraints, and the 950 MHz revision, taken from the base's routed databases
+by timing ECO (threshold voltage swaps on 49 cells of the slice and 16 of the
+top, no cell moved and no wire changed). The base and 950 MHz levels give
+SIGNOFF PASS. The 900 MHz levels pass every check but the sign-off's frozen
+comparison, which refuses a layout equal to its start, so they are not signed
+off by the command (see Release 1.1).
 
 ## Targets and results
 
-Figures are at SS with 5% OCV and 3% setup uncertainty, hold also at FF, from
-the runs named in the last column (`runs/runs.rst` gives each run's commit).
-Figures that involve the register files rest on their typical-only view and are
-estimates.
+Figures are at SS with 5% OCV and 3% setup uncertainty (34.5 ps, the base's,
+at every revision), hold also at FF, from the runs named in the last column
+(`runs/runs.rst` gives each run's commit). Figures that involve the register
+files rest on their typical-only view and are estimates.
 
-| target | specification | base (870 MHz) | ECO (900 MHz) | run |
-|---|---|---|---|---|
-| decisions per cycle and slice | 100% | 100% | 100% | bench `workload` in `release-1.0` (0fc8b92) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | bench `workload` in `release-1.0` (0fc8b92) |
-| core clock, slice | 1.149 ns, then 1.111 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `release-1.0` (0fc8b92) |
-| core clock, top | 1.149 ns, then 1.111 ns | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `release-1.0` (0fc8b92) |
-| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `release-1.0` |
-| fabric clock | 2.5 ns | met in every mode and corner | met | `release-1.0` (0fc8b92) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | `release-1.0` (0fc8b92) |
-| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top), 0% of the budget | `eco-round0-slice`, `eco-round0-top` (1067414), `make check-frozen` in `release-1.0` |
-| slice utilization | 53% | 53.87% | same layout | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
-| channels between slices | at most 12 um | 10.368 um | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | `release-1.0` (0fc8b92) |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | `top-signoff-final` (ec013d0) |
-| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | `make check-routed` in `release-1.0` (0fc8b92) |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | `slice-signoff-final`, `runs/rows.rst` |
-| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | `top-signoff-final` (ec013d0, `all_levels_cells`) |
+| target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
+|---|---|---|---|---|---|
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.1` |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.1` |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `slice-950-signoff` (3161ecb), `release-1.1` |
+| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `top-950-signoff` (3161ecb), `release-1.1` |
+| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `flat-timing-950` (ea40984), `release-1.1` |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.1` |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | slice 1.06%, top 0.45% | `release-1.0` (0fc8b92), `slice-950-signoff`, `top-950-signoff` |
+| power at TT, workload at the revision's clock | | slice 93.9 mW, top 760.4 mW | 96.1 mW, 778.3 mW | 99.9 mW, 808.7 mW (slice leakage 1.5509 mW, base 1.5506 mW) | same runs |
+| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top) | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget); the sign-off counts 0 added, 49 and 16 resized, 0 moved | `eco-round0-*` (1067414), `eco950-round1-*` (3161ecb), `make check-frozen-950` |
+| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | slice 1.6%, top 1.3% | `make check-routed`, `check-routed-eco-950` |
+| slice utilization | 53% | 53.87% | same layout | same layout | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-1.0` (0fc8b92), `release-1.1` |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `top-signoff-final` (ec013d0) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
+| slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | same | `slice-signoff-final`, `runs/rows.rst` |
+| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `top-signoff-final` (ec013d0, `all_levels_cells`) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 contains the RTL, testbenches, constraints, layout scripts and
-sign-off configurations of both levels, the 900 MHz ECO as a constraint patch
-and its round-0 stage in `eco/`, and `make handoff`, which gathers both
-revisions' routed databases, GDS, netlists, SPEF, SDC and the slice's LEF and
-Liberty with a manifest. The release run (`release-1.0`, commit 0fc8b92, in
-`runs/signoff.rst`) rebuilt everything in a clean clone, byte for byte equal to
-the main build, and ran the sign-off with `--release`: SIGNOFF PASS for
-`afd_slice` and `afd_top`, and failures of `afd_slice_eco` and `afd_top_eco` on
-their `tool:` rows alone. Its top and 900 MHz top steps had to be run a second
-time in the clone, so it was not one uninterrupted `make signoff`.
+Release 1.1 adds the 950 MHz revision to release 1.0: its constraint patch and
+one ECO round a level in `eco/`, run by make on the routed base, its sign-off
+configurations (`signoff/afd_slice_950.toml`, `signoff/afd_top_950.toml`),
+and the same project checks as the other revisions. It also adds the top's
+LEF and Liberty views for every revision, with a check of them against flat
+timing, to `make handoff`, and runs the steps of `make signoff` side by side.
+RELEASE11
 
 Closed:
 
-- Both levels at 870 MHz on the final limits, die area included: SIGNOFF PASS
-  with `--release`.
-- The 900 MHz revision: round 0 meets 1.111 ns at both levels, alone and
-  flat, in every mode at SS and FF, so no ECO round was needed; its netlists
-  are proved equal to the base's, and the routed scan shift and four-state
-  reset simulations pass on them.
-- Project checks of both revisions: flat timing, routed floorplan targets,
-  scan shift, four-state reset, and the comparison of macros, power grid and
-  instances with the base (`make check-frozen`, seen to refuse a damaged copy).
-- DRC once more on each final GDS with another draw of windows (`--seed 7`):
-  no marker beyond the kit's stock ones (`runs/signoff.rst`).
+- The 950 MHz revision at both levels: SIGNOFF PASS with the frozen check and
+  the goal on changed cells (49 of 515 in the slice, 16 of 967 at the top),
+  flat timing at 1.052 ns, netlist proofs against the base, routed scan shift
+  and four-state reset, and the comparison of macros and grid with the base
+  (`runs/eco.rst`).
+- The top's hand-off views for every revision, which agree with flat timing
+  within 3 ps at the ports (`make check-top-views`, tolerance 5 ps).
+- DRC once more on the 950 MHz GDS of each level with another draw of windows
+  (`--seed 11`): no marker beyond the kit's stock ones.
+- From release 1.0: both base levels at 870 MHz on the final limits, and the
+  900 MHz revision's timing, proofs and project checks.
 
 Open:
 
-- The ECO revision is not signed off by the command. Its frozen check refuses
-  a layout equal to its start ("frozen.start is the final layout itself"), and
-  the goal on changed cells needs that check's figures. Both stand in
-  `signoff/pending` as `tool:` rows, and `make check-frozen` and `make
-  equiv-eco` stand in for them. `signoff run --release` therefore fails on the
-  two ECO configurations.
+- The 900 MHz revision is still not signed off by the command. Its frozen check
+  refuses a layout equal to its start ("frozen.start is the final layout
+  itself"), and the goal on changed cells needs that check's figures. Both
+  stand in `signoff/pending` as `tool:` rows (tried again at signoff 1.6d with
+  the same answer), and `make check-frozen` and `make equiv-eco` stand in for
+  them. `signoff run --release` therefore fails on the two 900 MHz
+  configurations.
+- The 950 MHz rounds changed only threshold voltages, so the rounds'
+  legalization, incremental routing and fill steps found nothing to do: they
+  are written and ran, but have not yet moved a cell or routed a net.
+- The 950 MHz levels meet with little in hand: +4.1 ps setup in the slice and
+  +3.1 ps at the top.
 - Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
   input ports, with a minimum input delay of 0; +13.4 ps in flat timing) and
   +13.5 ps at the top.
 - The register files have typical-only timing views, so every figure through
   them is an estimate.
+- The top's LEF cannot express the keep-out as a notch, because the kit's
+  technology LEF has no overlap layer; the keep-out is left free of
+  obstructions, and the chip places its monitor over the block's outline.
 - Two of the top's 30 mutants survive. Both are equivalent, with the argument
   for each in `runs/bench.rst`.
 - The slice stays below its size estimate at ROWS = 5, the largest allowed
@@ -115,17 +123,23 @@ SLVT, reset and scan checks, and shows each of the project's own checks refusing
 a bad input. `.ci/run` installs what is missing and calls it with an empty home
 folder; it takes about 10 minutes.
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the slice and then on the top, and then the project's own checks of
-the routed levels: flat timing across the hierarchy (`make flat-timing`), the
-routed floorplan targets (`make check-routed`), and the scan shift and four-state
-reset simulations of the routed netlists. It then builds the 900 MHz revision
-(`make eco`, `eco/eco.mk`), signs off its slice and top, and runs the same
-checks on it, the comparison with the base (`make check-frozen`) and the
-netlist proofs against the base (`make equiv-eco`). `SIGNOFF_FLAGS=--release`
-applies the release bars. `make handoff` then gathers the hand-off views.
+`make signoff` rebuilds both levels from the RTL to GDS and then runs each
+sign-off run and each of the project's own checks as a step, side by side where
+their inputs allow (`SIGNOFF_JOBS`, 3, with `SIGNOFF_CORES`, 4, for each
+sign-off run): the sign-off command on the slice and the top of each revision,
+flat timing across the hierarchy (`make flat-timing`), the routed floorplan
+targets (`make check-routed`), the scan shift and four-state reset simulations
+of the routed netlists, and for the 900 MHz and 950 MHz revisions
+(`eco/eco.mk`) their databases, the comparison with the base
+(`make check-frozen`, `check-frozen-950`) and the netlist proofs against the
+base (`make equiv-eco`, `equiv-eco-950`), and last the check of the top's
+views. A failing step is recorded in `build/signoff_steps` and the others
+still run. `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`
+then gathers the hand-off views.
 
 Other targets: `make base-classes` (worst paths by class at 870 MHz),
+`make eco-slice-950 eco-top-950` (the 950 MHz rounds), `make eco-pictures`,
+`make top-views`,
 `make synth-slice synth-top`, `make place-slice place-top`,
 `make route-slice slice-views route-top gds`, `make equiv-slice`, `make slvt`,
 `make pictures`, `make reset-x`, `make scan-shift-slice scan-shift-top`.
@@ -150,7 +164,7 @@ in `tools/README.rst`, with their versions and the step each one runs.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, placement and check scripts |
 | `tools/` | make includes and scripts that hold the tools' commands |
-| `eco/` | the 900 MHz timing ECO: constraint patch, round reports, make include |
+| `eco/` | the timing ECOs: constraint patches, round scripts and reports, make include |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
