@@ -438,6 +438,19 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - 
      - 3161ecb
+   * - release-1.1
+     - both, three revisions
+     - one uninterrupted ``make signoff`` with ``--release`` from a clean
+       clone, 176 minutes (``signoff.rst``): SIGNOFF PASS for both base levels
+       and both 950 MHz levels, the 900 MHz levels fail only on their
+       ``tool:`` rows, every project check passes; ``make handoff``, 78 files
+     - +59.5 / +85.3 (base), +21.5 / +47.3 (900 MHz), +4.1 / +3.1 (950 MHz)
+     - 0
+     - +6.4 / +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - as the main build, byte for byte
+     - ea40984
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

@@ -508,3 +508,47 @@ Under ``--release`` an open item fails, so the two 900 MHz configurations fail
 on their ``tool:`` rows alone (frozen and the changed-cell goal; the top's
 levels item follows the slice's verdict). Every other check of all four
 configurations passed, the record included.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran
+once, without a break, in a fresh clone of commit ea40984 with an empty build
+folder, from 09:39 to 12:35 UTC (176 minutes). It synthesized and laid out
+both levels, took the 900 MHz and 950 MHz revisions through their rounds and
+views, and ran 20 steps, at most three side by side with 4 cores for each
+sign-off run. Every DEF, GDS, LEF, Liberty file, netlist and round change list
+that we compared with the main build is byte-identical to it (both levels of
+the base and of the 950 MHz revision). The verdicts::
+
+   SIGNOFF PASS afd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL afd_slice_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL afd_top_eco (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS afd_slice_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top_950: 31 passed; not applicable: antenna, rebuilt, faults
+
+Under ``--release`` an open item fails, so the two 900 MHz configurations fail
+on their ``tool:`` rows alone (frozen and the changed-cell goal; the top's
+levels item follows the slice's verdict). Every other check of the six
+configurations passed, the record included. The project's steps all passed::
+
+   flat timing passes in every mode and corner        (base +59.5 / +13.4 ps, 900 MHz +21.5 / +13.4 ps, 950 MHz +3.1 / +13.4 ps)
+   check-routed passes                                 (each revision)
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of each revision)
+   check_frozen: afd_slice passes, 12 macros and 23315 power grid lines are unchanged
+   check_frozen: afd_top passes, 8 macros and 185555 power grid lines are unchanged
+   afd_slice: of 12890 instances without fillers and tap cells, 0 added, 49 resized, 0 moved, 49 distinct (0.38% of the base, 4% is 515)
+   afd_top: of 24183 instances without fillers and tap cells, 0 added, 16 resized, 0 moved, 16 distinct (0.07% of the base, 4% is 967)
+   check_frozen refused build/checks/afd_slice_frozen_bad.def, as it should
+   EQUIVALENT (mode strict)                            (both levels of both revisions against the base)
+   the proof refused build/eco/equiv_bad/afd_slice.v, as it should
+   the views of afd_top, 870 MHz, agree with flat timing
+   the views of afd_top, 900 MHz, agree with flat timing
+   the views of afd_top, 950 MHz, agree with flat timing
+   the check refused the views in build/top_views/bad, as it should
+
+``make signoff`` itself ended with ``signoff fails: eco-slice eco-top``, the two
+900 MHz sign-off steps, as expected. ``make handoff`` in the same clone then
+gathered 78 files of the three revisions with their manifest, whose last line
+names commit ea40984.

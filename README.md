@@ -31,12 +31,12 @@ files rest on their typical-only view and are estimates.
 
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.1` |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.1` |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `slice-950-signoff` (3161ecb), `release-1.1` |
-| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `top-950-signoff` (3161ecb), `release-1.1` |
-| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `flat-timing-950` (ea40984), `release-1.1` |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.1` |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.1` (ea40984) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.1` (ea40984) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `slice-950-signoff` (3161ecb), `release-1.1` (ea40984) |
+| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `top-950-signoff` (3161ecb), `release-1.1` (ea40984) |
+| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `flat-timing-950` (ea40984), `release-1.1` (ea40984) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.1` (ea40984) |
 | static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | slice 1.06%, top 0.45% | `release-1.0` (0fc8b92), `slice-950-signoff`, `top-950-signoff` |
 | power at TT, workload at the revision's clock | | slice 93.9 mW, top 760.4 mW | 96.1 mW, 778.3 mW | 99.9 mW, 808.7 mW (slice leakage 1.5509 mW, base 1.5506 mW) | same runs |
 | ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top) | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget); the sign-off counts 0 added, 49 and 16 resized, 0 moved | `eco-round0-*` (1067414), `eco950-round1-*` (3161ecb), `make check-frozen-950` |
@@ -58,7 +58,13 @@ configurations (`signoff/afd_slice_950.toml`, `signoff/afd_top_950.toml`),
 and the same project checks as the other revisions. It also adds the top's
 LEF and Liberty views for every revision, with a check of them against flat
 timing, to `make handoff`, and runs the steps of `make signoff` side by side.
-RELEASE11
+The release run (`release-1.1`, commit ea40984, in `runs/signoff.rst`) was one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
+empty build folder, 176 minutes at 4 cores a sign-off run and three steps side
+by side. Its layouts and views are byte-identical to the main build's. It gave
+SIGNOFF PASS for `afd_slice`, `afd_top`, `afd_slice_950` and `afd_top_950`,
+failures of `afd_slice_eco` and `afd_top_eco` on their `tool:` rows alone, and
+every project check passed. `make handoff` in that clone gathered 78 files.
 
 Closed:
 
@@ -85,7 +91,10 @@ Open:
   configurations.
 - The 950 MHz rounds changed only threshold voltages, so the rounds'
   legalization, incremental routing and fill steps found nothing to do: they
-  are written and ran, but have not yet moved a cell or routed a net.
+  are written and ran, but have not yet moved a cell or routed a net. The
+  routing step also opens the router's incremental mode only after the edits
+  and legalization, so it may not see those changes; it needs a test on a
+  round that moves cells.
 - The 950 MHz levels meet with little in hand: +4.1 ps setup in the slice and
   +3.1 ps at the top.
 - Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
