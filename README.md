@@ -24,8 +24,9 @@ off by the command (see Release 1.1).
 
 ## Targets and results
 
-Figures are at SS with 5% OCV and 3% setup uncertainty (34.5 ps, the base's,
-at every revision), hold also at FF, from the runs named in the last column
+Figures are at SS with 5% OCV and 34.5 ps of setup uncertainty at every
+revision (3% of the base's period, which the specification's clock entry
+binds), hold also at FF, from the runs named in the last column
 (`runs/runs.rst` gives each run's commit). Figures that involve the register
 files rest on their typical-only view and are estimates.
 
@@ -96,7 +97,9 @@ Open:
   and legalization, so it may not see those changes; it needs a test on a
   round that moves cells.
 - The 950 MHz levels meet with little in hand: +4.1 ps setup in the slice and
-  +3.1 ps at the top.
+  +3.1 ps at the top. They carry the base's 34.5 ps of setup uncertainty,
+  2.9 ps more than 3% of 1.052 ns, because the locked clock entry binds it;
+  the limits were used unchanged.
 - Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
   input ports, with a minimum input delay of 0; +13.4 ps in flat timing) and
   +13.5 ps at the top.
