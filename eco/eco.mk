@@ -75,14 +75,28 @@ $(1)_$(2)_LAST_SPEF := $$($(1))/$(2)/$(3)/final/$(2).spef
 $(1)_$(2)_ROUND_OUTPUTS += $$($(1))/$(2)/$(3)/summary.txt $$($(1))/$(2)/$(3)/final/$(2).gds
 endef
 
+# SHARED ROUNDS
+# $(call eco_shared_round_rules,PREFIX,LEVEL,ROUND,SHARED,SDC_FUNC,REPORT_ENVIRONMENT,TARGET)
+# times a round of the revision SHARED with the constraints of PREFIX.
+define eco_shared_round_rules
+$$($(1))/$(2)/$(3)/summary.txt: $$($(4))/$(2)/$(3)/final/$(2).v $$($(4))/$(2)/$(3)/final/$(2).spef $(5) $$($(1)_SLICE_VIEW_LIBS) $(ECO_REPORT_FILES)
+	@echo "reports of $(2) $(3) of $$($(4)) at $(7), in $$(@D)"
+	@$$(call eco_report,$(2),$$(@D),$$<,$$($(4))/$(2)/$(3)/final/$(2).spef,$(5),$$($(2)_SHIFT_SDC),$(6),$(7))
+
+$(1)_$(2)_ROUND_OUTPUTS += $$($(1))/$(2)/$(3)/summary.txt
+endef
+
 afd_slice_SHIFT_SDC := $(SLICE_SDC_SHIFT) $(SLICE_SDC_DRIVE)
 afd_top_SHIFT_SDC := $(TOP_SDC_SHIFT) $(TOP_SDC_DRIVE)
 
 # REVISION RULES
-# $(call eco_revision,PREFIX,FOLDER,PATCH,TARGET,KEY,SUFFIX,SLICE_SIGNOFF,TOP_SIGNOFF)
+# $(call eco_revision,PREFIX,FOLDER,PATCH,TARGET,KEY,SUFFIX,SLICE_SIGNOFF,TOP_SIGNOFF,SHARED)
 # declares a revision: its constraints, round 0 and the rounds listed in
 # PREFIX_SLICE_ROUNDS and PREFIX_TOP_ROUNDS (scripts eco/LEVEL_KEY_ROUND.tcl),
-# its databases, GDS and slice views, and the checks against the base.
+# its databases, GDS and slice views, and the checks against the base. A
+# revision that names the prefix of another in SHARED takes no round of its
+# own: it ships on that revision's databases, whose rounds are timed again
+# with its own constraints, and only its views are its own.
 define eco_revision
 $(1) := $(2)
 $(1)_CONSTRAINTS := $(2)/constraints
@@ -102,10 +116,6 @@ $(2)/constraints/afd_slice_func.sdc $(2)/constraints/afd_top_func.sdc &: $(2)/co
 
 # SLICE
 $(1)_SLICE_ROUND0 := $(2)/afd_slice/round0/summary.txt
-$(1)_SLICE := $(2)/afd_slice/final
-$(1)_SLICE_DEF := $(2)/afd_slice/final/afd_slice.def
-$(1)_SLICE_GDS := $(2)/afd_slice/final/afd_slice.gds
-$(1)_SLICE_NETLIST := $(2)/afd_slice/final/afd_slice.v
 $(1)_SLICE_VIEWS := $(2)/afd_slice/views
 $(1)_SLICE_LEF := $(2)/afd_slice/views/afd_slice.lef
 $(1)_SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(2)/afd_slice/views/afd_slice_$(corner).lib)
@@ -119,9 +129,11 @@ $(2)/afd_slice/round0/summary.txt: $(2)/afd_slice/round0/inputs.sha256
 	@echo "round 0 of afd_slice at $(4), reports in $$(@D)"
 	@$$(call eco_report,afd_slice,$$(@D),$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$$($(1)_SLICE_FUNC_SDC),$$(afd_slice_SHIFT_SDC),,$(4))
 
+$(1)_afd_slice_ROUND_OUTPUTS := $(2)/afd_slice/round0/summary.txt
+ifeq ($(9),)
+$(1)_SLICE_RESULTS := $(2)/afd_slice
 $(1)_afd_slice_LAST := $(SLICE_PNR)/final
 $(1)_afd_slice_LAST_SPEF := $(ECO_SLICE_SPEF)
-$(1)_afd_slice_ROUND_OUTPUTS := $(2)/afd_slice/round0/summary.txt
 $$(foreach round,$$($(1)_SLICE_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_slice,$$(round),eco/afd_slice_$(5)_$$(round).tcl,$$($(1)_SLICE_FUNC_SDC),,,,,$(4))))
 
 # The revision's database is its last round's, or the base's when it took
@@ -140,22 +152,27 @@ $(2)/afd_slice/final/afd_slice.odb $(2)/afd_slice/final/afd_slice.def $(2)/afd_s
 $(2)/afd_slice/final/afd_slice.gds: $(2)/afd_slice/final/afd_slice.def scripts/merge_gds.py
 	@echo "GDS of afd_slice at $(4), log in $$(@:.gds=_gds.log)"
 	@$$(call merge_gds,$$<,$$@,,)
+else
+$(1)_SLICE_RESULTS := $$($(9)_SLICE_RESULTS)
+$$(foreach round,$$($(9)_SLICE_ROUNDS),$$(eval $$(call eco_shared_round_rules,$(1),afd_slice,$$(round),$(9),$$($(1)_SLICE_FUNC_SDC),,$(4))))
+endif
+$(1)_SLICE := $$($(1)_SLICE_RESULTS)/final
+$(1)_SLICE_DEF := $$($(1)_SLICE_RESULTS)/final/afd_slice.def
+$(1)_SLICE_GDS := $$($(1)_SLICE_RESULTS)/final/afd_slice.gds
+$(1)_SLICE_NETLIST := $$($(1)_SLICE_RESULTS)/final/afd_slice.v
 
-# Views of the revision, one corner a session, as for the base.
-$(2)/afd_slice/views/inputs.sha256: $(2)/afd_slice/final/afd_slice.odb $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES) FORCE
-	@$$(call stamp,$$@,$(2)/afd_slice/final/afd_slice.odb $(2)/afd_slice/final/afd_slice.spef $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES),$(PNR_SETTINGS))
+# Views of the revision, from its database with its own constraints, one
+# corner a session, as for the base.
+$(2)/afd_slice/views/inputs.sha256: $$($(1)_SLICE)/afd_slice.odb $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES) FORCE
+	@$$(call stamp,$$@,$$($(1)_SLICE)/afd_slice.odb $$($(1)_SLICE)/afd_slice.spef $(2)/constraints/afd_slice_func.sdc flow/afd_slice/views.tcl $(PNR_FILES),$(PNR_SETTINGS))
 
 $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS) &: $(2)/afd_slice/views/inputs.sha256
 	@mkdir -p $(2)/afd_slice/views
-	@$$(call slice_views,$(2)/afd_slice,$(2)/constraints/afd_slice_func.sdc,$(4))
+	@$$(call slice_views,$$($(1)_SLICE_RESULTS),$(2)/afd_slice/views,$(2)/constraints/afd_slice_func.sdc,$(4))
 
 # TOP
 # The top is timed with the revised slice's views.
 $(1)_TOP_ROUND0 := $(2)/afd_top/round0/summary.txt
-$(1)_TOP := $(2)/afd_top/final
-$(1)_TOP_DEF := $(2)/afd_top/final/afd_top.def
-$(1)_TOP_GDS := $(2)/afd_top/final/afd_top.gds
-$(1)_TOP_NETLIST := $(2)/afd_top/final/afd_top.v
 $(1)_TOP_VIEWS := SLICE_LIBS=$(2)/afd_slice/views/afd_slice_%c.lib
 $(1)_TOP_FUNC_SDC := $(2)/constraints/afd_top_func.sdc $(TOP_SDC_DRIVE)
 
@@ -167,9 +184,11 @@ $(2)/afd_top/round0/summary.txt: $(2)/afd_top/round0/inputs.sha256
 	@echo "round 0 of afd_top at $(4), reports in $$(@D)"
 	@$$(call eco_report,afd_top,$$(@D),$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$$($(1)_TOP_FUNC_SDC),$$(afd_top_SHIFT_SDC),$$($(1)_TOP_VIEWS),$(4))
 
+$(1)_afd_top_ROUND_OUTPUTS := $(2)/afd_top/round0/summary.txt
+ifeq ($(9),)
+$(1)_TOP_RESULTS := $(2)/afd_top
 $(1)_afd_top_LAST := $(TOP_PNR)/final
 $(1)_afd_top_LAST_SPEF := $(ECO_TOP_SPEF)
-$(1)_afd_top_ROUND_OUTPUTS := $(2)/afd_top/round0/summary.txt
 $$(foreach round,$$($(1)_TOP_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_top,$$(round),eco/afd_top_$(5)_$$(round).tcl,$$($(1)_TOP_FUNC_SDC),SLICE_LEF=$$($(1)_SLICE_LEF) $$($(1)_TOP_VIEWS),$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS),$$($(1)_TOP_VIEWS),$(4))))
 
 $(1)_TOP_SPEF_SOURCE := $$(if $$($(1)_TOP_ROUNDS),$$($(1)_afd_top_LAST_SPEF),$(TOP_PNR)/final/afd_top.spef)
@@ -186,13 +205,21 @@ $(2)/afd_top/final/afd_top.odb $(2)/afd_top/final/afd_top.def $(2)/afd_top/final
 $(2)/afd_top/final/afd_top.gds: $(2)/afd_top/final/afd_top.def $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) scripts/merge_gds.py
 	@echo "GDS of afd_top at $(4), log in $$(@:.gds=_gds.log)"
 	@$$(call merge_gds,$$<,$$@,$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS))
+else
+$(1)_TOP_RESULTS := $$($(9)_TOP_RESULTS)
+$$(foreach round,$$($(9)_TOP_ROUNDS),$$(eval $$(call eco_shared_round_rules,$(1),afd_top,$$(round),$(9),$$($(1)_TOP_FUNC_SDC),$$($(1)_TOP_VIEWS),$(4))))
+endif
+$(1)_TOP := $$($(1)_TOP_RESULTS)/final
+$(1)_TOP_DEF := $$($(1)_TOP_RESULTS)/final/afd_top.def
+$(1)_TOP_GDS := $$($(1)_TOP_RESULTS)/final/afd_top.gds
+$(1)_TOP_NETLIST := $$($(1)_TOP_RESULTS)/final/afd_top.v
 
 # TARGETS
 .PHONY: eco$(6) eco-slice$(6) eco-top$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) routed-simulations-eco$(6)
 
-eco-slice$(6): $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS)
+eco-slice$(6): $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS) $$($(1)_afd_slice_ROUND_OUTPUTS)
 
-eco-top$(6): $$($(1)_TOP_GDS)
+eco-top$(6): $$($(1)_TOP_GDS) $$($(1)_afd_top_ROUND_OUTPUTS)
 
 eco$(6): eco-slice$(6) eco-top$(6)
 
@@ -228,12 +255,13 @@ routed-simulations-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST)
 		SCAN_SHIFT=$(2)/scan_shift RESET_X=$(2)/reset_x -o $$($(1)_SLICE_NETLIST) -o $$($(1)_TOP_NETLIST)
 endef
 
-# Views of a revised slice, one corner a session.
+# $(call slice_views,RESULTS,VIEWS,SDC,TARGET) writes the views of the slice
+# database in RESULTS/final into VIEWS, one corner a session.
 slice_views = for corner in SS TT FF; do \
-		echo "views of afd_slice at $(3), $$corner, log in $(1)/views/views_$$corner.log"; \
-		env $(SLICE_PNR_ENV) RESULTS=$(1) CORNER=$$corner VIEW_SDC=$(2) \
-			$(PNR_TOOL) -exit flow/afd_slice/views.tcl > $(1)/views/views_$$corner.log 2>&1 \
-			|| { tail -3 $(1)/views/views_$$corner.log; exit 1; }; \
+		echo "views of afd_slice at $(4), $$corner, log in $(2)/views_$$corner.log"; \
+		env $(SLICE_PNR_ENV) RESULTS=$(1) VIEWS=$(2) CORNER=$$corner VIEW_SDC=$(3) \
+			$(PNR_TOOL) -exit flow/afd_slice/views.tcl > $(2)/views_$$corner.log 2>&1 \
+			|| { tail -3 $(2)/views_$$corner.log; exit 1; }; \
 	done
 
 # $(call check_frozen_revision,SLICE_DEF,TOP_DEF,SLICE_LEF,SUFFIX)
@@ -246,17 +274,16 @@ check_frozen_revision = mkdir -p $(CHECKS) && failed= && \
 	cat $(CHECKS)/frozen_afd_slice$(4).log $(CHECKS)/frozen_afd_top$(4).log; \
 	if [ -n "$$failed" ]; then echo "check-frozen fails"; exit 1; fi
 
-# 900 MHZ
-# Round 0 met 1.111 ns at both levels (runs/eco.rst), so neither level takes
-# a round and each of the revision's databases is its base's.
-ECO_SLICE_ROUNDS :=
-ECO_TOP_ROUNDS :=
-$(eval $(call eco_revision,ECO,$(BUILD)/eco,eco/afd_900mhz.patch,900 MHz,900,,afd_slice_eco,afd_top_eco))
-
 # 950 MHZ
 ECO950_SLICE_ROUNDS := round1
 ECO950_TOP_ROUNDS := round1
 $(eval $(call eco_revision,ECO950,$(BUILD)/eco_950,eco/afd_950mhz.patch,950 MHz,950,-950,afd_slice_950,afd_top_950))
+
+# 900 MHZ
+# Round 0 met 1.111 ns at both levels (runs/eco.rst), so the revision needs
+# no round of its own. It ships on the 950 MHz databases, which meet the
+# faster clock, so that one database per level serves both clocks.
+$(eval $(call eco_revision,ECO,$(BUILD)/eco,eco/afd_900mhz.patch,900 MHz,900,,afd_slice_eco,afd_top_eco,ECO950))
 
 # PICTURE OF THE CHANGES
 # The 950 MHz slice with every cell that its rounds changed marked.

@@ -33,12 +33,13 @@ afd_slice_eco,bench_latency_cycles,12
 afd_slice_eco,cell_area_um2,2040.28
 afd_slice_eco,core_area_um2,9972.72
 afd_slice_eco,die_area_um2,10721.5
+afd_slice_eco,eco_changed_cells,49
 afd_slice_eco,excepted_endpoints,0
 afd_slice_eco,exceptions,4
 afd_slice_eco,hold_slack_ns,0.006427
 afd_slice_eco,period_ns,1.111
-afd_slice_eco,power_mw,96.1446
-afd_slice_eco,setup_slack_ns,0.021523
+afd_slice_eco,power_mw,96.1483
+afd_slice_eco,setup_slack_ns,0.063119
 afd_slice_eco,synth_cells,10940
 afd_slice_eco,timed_endpoints,15282
 afd_slice_eco,wire_length_um,113219

@@ -36,30 +36,31 @@ check_top_view = failed=; \
 	if [ -n "$$failed" ]; then echo "check of the views of afd_top, $(4), fails"; exit 1; fi; \
 	echo "the views of afd_top, $(4), agree with flat timing"
 
-# $(call top_views,SUFFIX,NAME,RESULTS,SLICE_VIEWS,SDC_FUNC,SLICE_SIGNOFF,TOP_SIGNOFF,REVISION)
-# declares the views of one revision in RESULTS/views and top-viewsSUFFIX,
+# $(call top_views,SUFFIX,NAME,RESULTS,SLICE_VIEWS,SDC_FUNC,SLICE_SIGNOFF,TOP_SIGNOFF,REVISION,VIEWS)
+# declares the views of the database in RESULTS/final for one revision in
+# VIEWS and top-viewsSUFFIX,
 # and in the check's folder NAME the flat port slacks from the two sign-off
 # runs named and check-top-viewsSUFFIX.
 define top_views
-$(3)/views/inputs.sha256: $(5) FORCE
+$(9)/inputs.sha256: $(5) FORCE
 	@for file in $(3)/final/afd_top.odb $(3)/final/afd_top.def $(4)/afd_slice.lef $(TOP_VIEW_CORNERS:%=$(4)/afd_slice_%.lib); do \
 		test -e $$$$file || { echo "views of afd_top, $(8): no $$$$file"; exit 1; }; done
 	@$$(call stamp,$$@,$(3)/final/afd_top.odb $(3)/final/afd_top.def $(4)/afd_slice.lef $(TOP_VIEW_CORNERS:%=$(4)/afd_slice_%.lib) \
 		$(5) flow/afd_top/views.tcl scripts/extract.tcl $(PNR_FILES),$(PNR_SETTINGS))
 
-$(3)/views/afd_top.lef $(TOP_VIEW_CORNERS:%=$(3)/views/afd_top_%.lib) $(3)/views/afd_top.spef &: $(3)/views/inputs.sha256
-	@mkdir -p $(3)/views
-	@echo "extraction of afd_top, $(8), log in $(3)/views/afd_top_extract.log"
-	@$$(call eco_extract,$(3)/final/afd_top.def,$(3)/views/afd_top.spef,$(4)/afd_slice.lef)
+$(9)/afd_top.lef $(TOP_VIEW_CORNERS:%=$(9)/afd_top_%.lib) $(9)/afd_top.spef &: $(9)/inputs.sha256
+	@mkdir -p $(9)
+	@echo "extraction of afd_top, $(8), log in $(9)/afd_top_extract.log"
+	@$$(call eco_extract,$(3)/final/afd_top.def,$(9)/afd_top.spef,$(4)/afd_slice.lef)
 	@for corner in $(TOP_VIEW_CORNERS); do \
-		echo "views of afd_top, $(8), $$$$corner, log in $(3)/views/views_$$$$corner.log"; \
-		env FLOW_HOME=$(FLOW_HOME) RESULTS=$(3) CORNER=$$$$corner SLICE_LEF=$(4)/afd_slice.lef SLICE_LIBS=$(4)/afd_slice_%c.lib \
-			VIEW_SDC=$(5) VIEW_SPEF=$(3)/views/afd_top.spef $(PNR_TOOL) -exit flow/afd_top/views.tcl > $(3)/views/views_$$$$corner.log 2>&1 \
-			|| { grep -E '^Error|ERROR|error' $(3)/views/views_$$$$corner.log | tail -5; exit 1; }; \
+		echo "views of afd_top, $(8), $$$$corner, log in $(9)/views_$$$$corner.log"; \
+		env FLOW_HOME=$(FLOW_HOME) RESULTS=$(3) VIEWS=$(9) CORNER=$$$$corner SLICE_LEF=$(4)/afd_slice.lef SLICE_LIBS=$(4)/afd_slice_%c.lib \
+			VIEW_SDC=$(5) VIEW_SPEF=$(9)/afd_top.spef $(PNR_TOOL) -exit flow/afd_top/views.tcl > $(9)/views_$$$$corner.log 2>&1 \
+			|| { grep -E '^Error|ERROR|error' $(9)/views_$$$$corner.log | tail -5; exit 1; }; \
 	done
-	@grep -h '^views:' $(3)/views/views_SS.log
+	@grep -h '^views:' $(9)/views_SS.log
 
-top-views$(1): $(3)/views/afd_top.lef $(TOP_VIEW_CORNERS:%=$(3)/views/afd_top_%.lib)
+top-views$(1): $(9)/afd_top.lef $(TOP_VIEW_CORNERS:%=$(9)/afd_top_%.lib)
 
 $(TOP_VIEW_CHECKS)/$(2)/flat.sha256: $(5) FORCE
 	@$$(call stamp,$$@,$(BUILD)/signoff/$(6)/layout/final.v $(BUILD)/signoff/$(7)/layout/final.v \
@@ -78,27 +79,27 @@ $(TOP_VIEW_CHECKS)/$(2)/flat_SS.txt $(TOP_VIEW_CHECKS)/$(2)/flat_FF.txt &: $(TOP
 		test -s $(TOP_VIEW_CHECKS)/$(2)/flat_$$$$corner.txt; \
 	done
 
-check-top-views$(1): $(3)/views/afd_top.lef $(TOP_VIEW_CORNERS:%=$(3)/views/afd_top_%.lib) $(TOP_VIEW_CHECKS)/$(2)/flat_SS.txt $(TOP_VIEW_CHECKS)/$(2)/flat_FF.txt
-	@$$(call check_top_view,$(TOP_VIEW_CHECKS)/$(2),$(3)/views,$(5),$(8))
+check-top-views$(1): $(9)/afd_top.lef $(TOP_VIEW_CORNERS:%=$(9)/afd_top_%.lib) $(TOP_VIEW_CHECKS)/$(2)/flat_SS.txt $(TOP_VIEW_CHECKS)/$(2)/flat_FF.txt
+	@$$(call check_top_view,$(TOP_VIEW_CHECKS)/$(2),$(9),$(5),$(8))
 endef
 
 # BASE
 TOP_VIEWS := $(TOP_PNR)/views
 TOP_LEF := $(TOP_VIEWS)/afd_top.lef
 TOP_VIEW_LIBS := $(TOP_VIEW_CORNERS:%=$(TOP_VIEWS)/afd_top_%.lib)
-$(eval $(call top_views,,base,$(TOP_PNR),$(SLICE_VIEWS),$(TOP_SDC_FUNC),afd_slice,afd_top,870 MHz))
+$(eval $(call top_views,,base,$(TOP_PNR),$(SLICE_VIEWS),$(TOP_SDC_FUNC),afd_slice,afd_top,870 MHz,$(TOP_VIEWS)))
 
 # 900 MHZ
 ECO_TOP_VIEW_DIR := $(ECO)/afd_top/views
 ECO_TOP_LEF := $(ECO_TOP_VIEW_DIR)/afd_top.lef
 ECO_TOP_VIEW_LIBS := $(TOP_VIEW_CORNERS:%=$(ECO_TOP_VIEW_DIR)/afd_top_%.lib)
-$(eval $(call top_views,-eco,eco,$(ECO)/afd_top,$(ECO_SLICE_VIEWS),$(ECO_TOP_SDC_FUNC),afd_slice_eco,afd_top_eco,900 MHz))
+$(eval $(call top_views,-eco,eco,$(ECO_TOP_RESULTS),$(ECO_SLICE_VIEWS),$(ECO_TOP_SDC_FUNC),afd_slice_eco,afd_top_eco,900 MHz,$(ECO_TOP_VIEW_DIR)))
 
 # 950 MHZ
 ECO950_TOP_VIEW_DIR := $(ECO950)/afd_top/views
 ECO950_TOP_LEF := $(ECO950_TOP_VIEW_DIR)/afd_top.lef
 ECO950_TOP_VIEW_LIBS := $(TOP_VIEW_CORNERS:%=$(ECO950_TOP_VIEW_DIR)/afd_top_%.lib)
-$(eval $(call top_views,-950,950,$(ECO950)/afd_top,$(ECO950_SLICE_VIEWS),$(ECO950_TOP_SDC_FUNC),afd_slice_950,afd_top_950,950 MHz))
+$(eval $(call top_views,-950,950,$(ECO950_TOP_RESULTS),$(ECO950_SLICE_VIEWS),$(ECO950_TOP_SDC_FUNC),afd_slice_950,afd_top_950,950 MHz,$(ECO950_TOP_VIEW_DIR)))
 
 .PHONY: top-views top-views-eco top-views-950 check-top-views check-top-views-eco check-top-views-950 check-top-views-bad
 

@@ -1,10 +1,11 @@
 include = ["signoff/afd_slice.limits.toml", "signoff/afd_slice_common.toml"]
 design = "designs/afd_slice.json"
 
+# The 900 MHz revision ships on the 950 MHz revision's database.
 [files]
 synth = "build/afd_slice/synth/afd_slice.v"
-def = "build/eco/afd_slice/final/afd_slice.def"
-gds = "build/eco/afd_slice/final/afd_slice.gds"
+def = "build/eco_950/afd_slice/final/afd_slice.def"
+gds = "build/eco_950/afd_slice/final/afd_slice.gds"
 
 # MODES
 # The functional constraints are the base's with the 900 MHz patch applied.

@@ -1,18 +1,18 @@
 include = ["signoff/afd_top.limits.toml", "signoff/afd_top_common.toml"]
 design = "design.json"
 
+# The 900 MHz revision ships on the 950 MHz revision's database.
 [files]
 synth = "build/afd_top/synth/afd_top.v"
-def = "build/eco/afd_top/final/afd_top.def"
-gds = "build/eco/afd_top/final/afd_top.gds"
+def = "build/eco_950/afd_top/final/afd_top.def"
+gds = "build/eco_950/afd_top/final/afd_top.gds"
 
 # SLICE VIEWS
-# The views and GDS of the slice's 900 MHz revision. Both revisions of the
-# slice have the same GDS, so the run whose verdict counts is named.
+# The slice's views at 900 MHz, its GDS, and the run whose verdict counts.
 [[macro]]
 name = "afd_slice"
 lef = "build/eco/afd_slice/views/afd_slice.lef"
-gds = "build/eco/afd_slice/final/afd_slice.gds"
+gds = "build/eco_950/afd_slice/final/afd_slice.gds"
 lib = { slow = "build/eco/afd_slice/views/afd_slice_SS.lib", typical = "build/eco/afd_slice/views/afd_slice_TT.lib", fast = "build/eco/afd_slice/views/afd_slice_FF.lib" }
 report = "build/signoff/afd_slice_eco/report.json"
 

@@ -13,7 +13,11 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(VIEW_SDC)
 read_spef $::env(RESULTS)/final/afd_slice.spef
 
+# A revision that shares another's database writes its views apart.
 set views $::env(RESULTS)/views
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
 file mkdir $views
 write_timing_model -library_name afd_slice_$::env(CORNER) $views/afd_slice_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} {

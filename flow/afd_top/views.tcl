@@ -14,7 +14,11 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# A revision that shares another's database writes its views apart.
 set views $::env(RESULTS)/views
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+}
 file mkdir $views
 write_timing_model -library_name afd_top_$::env(CORNER) $views/afd_top_$::env(CORNER).lib
 
