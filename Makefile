@@ -197,6 +197,9 @@ include scripts/top_views.mk
 # HAND-OFF VIEWS
 include scripts/handoff.mk
 
+# TEST ROUND OF THE ECO FLOW
+include tests/eco_round/eco_round.mk
+
 # SIGN-OFF
 # SIGNOFF_DIR may name another folder of configurations, for a trial of a change
 # to them outside the checkout.
@@ -250,9 +253,9 @@ routed_simulations = $(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLIC
 	-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST)
 
 SIGNOFF_STEPS := base-slice base-top base-flat base-routed base-simulations \
-	eco-slice eco-top eco-flat eco-routed eco-simulations eco-frozen eco-equiv \
-	950-slice 950-top 950-flat 950-routed 950-simulations 950-frozen 950-equiv \
-	top-views
+	950-slice 950-database 950-top 950-flat 950-routed 950-simulations 950-frozen 950-equiv \
+	eco-slice eco-database eco-top eco-flat eco-routed eco-simulations eco-frozen eco-equiv \
+	top-views eco-round-test
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 
@@ -271,8 +274,10 @@ step-base-simulations:
 define revision_steps
 step-$(1)-slice: step-base-slice
 	@$$(call signoff_step,$(1)-slice,$$(MAKE) eco-slice$(2) && $$(call signoff_run,$(3)))
-step-$(1)-top: step-base-top step-$(1)-slice
-	@$$(call signoff_step,$(1)-top,$$(MAKE) eco-top$(2) && $$(call signoff_run,$(4)))
+step-$(1)-database: step-base-top step-$(1)-slice
+	@$$(call signoff_step,$(1)-database,$$(MAKE) eco-top$(2))
+step-$(1)-top: step-$(1)-database
+	@$$(call signoff_step,$(1)-top,$$(call signoff_run,$(4)))
 step-$(1)-flat: step-$(1)-top
 	@$$(call signoff_step,$(1)-flat,$$(MAKE) flat-timing-eco$(2))
 step-$(1)-routed: step-$(1)-top
@@ -284,8 +289,15 @@ step-$(1)-frozen: step-$(1)-top
 step-$(1)-equiv: step-$(1)-top
 	@$$(call signoff_step,$(1)-equiv,$$(MAKE) equiv-eco$(2) $(6))
 endef
-$(eval $(call revision_steps,eco,,afd_slice_eco,afd_top_eco,check-frozen-bad,equiv-eco-bad))
 $(eval $(call revision_steps,950,-950,afd_slice_950,afd_top_950,,))
+$(eval $(call revision_steps,eco,,afd_slice_eco,afd_top_eco,check-frozen-bad,equiv-eco-bad))
+
+# The 900 MHz revision ships on the 950 MHz databases, which the 950 MHz
+# steps build, and the test round reads the 950 MHz constraints.
+step-eco-slice: step-950-slice
+step-eco-database: step-950-database
+step-eco-round-test: step-base-slice step-950-slice
+	@$(call signoff_step,eco-round-test,$(MAKE) eco-round-test eco-round-test-bad)
 
 step-top-views: step-base-flat step-eco-flat step-950-flat
 	@$(call signoff_step,top-views,$(MAKE) check-top-views check-top-views-eco check-top-views-950 check-top-views-bad)

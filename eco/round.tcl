@@ -6,6 +6,8 @@ source eco/classes.tcl
 # OPEN
 # A round starts from the previous round's database and the parasitics
 # extracted from it, with setup timed at SS and hold at FF in one session.
+# The pins of every net and the place of every cell are kept, to find what
+# the edits touch.
 proc open_round {design {lefs {}} {blocks {}}} {
   global kit
   set_thread_count 4
@@ -22,8 +24,71 @@ proc open_round {design {lefs {}} {blocks {}}} {
   read_sdc_strict $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   set ::round_changes {}
+  set ::round_pins [net_pins]
+  set ::round_places [cell_places]
+  set ::round_session 0
   set ::round_start_hold [worst_slack -min -scene FF]
   puts [format "round start: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene SS] $::round_start_hold]
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# EDITS THAT MOVE CELLS OR WIRES
+# The router follows edits only inside an incremental session, so a round
+# that adds cells, moves them or changes their footprint opens one before its
+# first edit, and route_touched closes it. Flavour swaps need none: inside a
+# session the router takes their nets' wires away, at the session's end.
+proc begin_edits {} {
+  global_route -start_incremental
+  set ::round_session 1
+}
+
+# Masters of one size whose pins have the same shapes, as the threshold
+# voltage flavours of a cell have.
+proc same_footprint {from to} {
+  set old [[ord::get_db] findMaster $from]
+  set new [[ord::get_db] findMaster $to]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 # THRESHOLD VOLTAGE SWAPS
@@ -159,31 +224,24 @@ proc swap_failing_paths {target window floor limit slvt_limit} {
 }
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells can move.
-# Fillers give way to them and are placed again afterwards.
+# New cells and cells resized to another footprint are placed legally with
+# every other cell locked, so that only they can move. Fillers give way to
+# them and are placed again afterwards.
 proc legalize_changed {} {
   set block [ord::get_db_block]
+  set names {}
   set changed {}
   foreach change $::round_changes {
-    dict set changed [lindex $change 1] 1
-  }
-  set grown 0
-  foreach change $::round_changes {
     lassign $change kind name from to
-    set old [[ord::get_db] findMaster $from]
-    set new [[ord::get_db] findMaster $to]
-    if {$kind ne "resized" || [$old getWidth] != [$new getWidth]} {
-      incr grown
+    dict set names $name 1
+    if {$kind ne "resized" || ![same_footprint $from $to]} {
+      dict set changed $name 1
     }
   }
-  if {!$grown} {
-    puts "legalization: [dict size $changed] changed cells keep their footprint and sites"
+  if {![dict size $changed]} {
+    puts "legalization: [dict size $names] changed cells keep their footprint and sites"
     check_placement
-    return {}
-  }
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    return
   }
   remove_fillers
   set locked {}
@@ -198,60 +256,137 @@ proc legalize_changed {} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  set moved [moved_cells]
+  puts "legalization: [dict size $changed] changed cells placed, [llength $moved] cells of the start moved: [join $moved { }]"
+}
+
+proc moved_cells {} {
   set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+  dict for {name place} [cell_places] {
+    if {[dict exists $::round_places $name] && [dict get $::round_places $name] ne $place} {
       lappend moved $name
     }
   }
-  puts "legalization: [llength $moved] cells moved"
   return $moved
 }
 
+# HELD WIRES
+# The router moves routed neighbours out of the way of the nets it routes,
+# and neither dont_touch nor fixed wires stop it. Every untouched net is
+# therefore made special for the detailed route, with its wire copied into
+# special shapes that the router sees as fixed, and its own wire kept as it
+# is. The copies go again afterwards.
+proc hold_wires {touched} {
+  set held {}
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || $wire eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $copy $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $copy [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "routing: [llength $held] untouched nets held"
+  return $held
+}
+
+proc release_wires {held} {
+  foreach net $held {
+    foreach copy [$net getSWires] {
+      odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+  }
+}
+
 # ROUTING
-# Nets whose pins changed or moved lose their wires and are routed again
-# with the rest held.
-proc route_touched {moved reports} {
+# A net is touched when its pins changed, when it is new, or when one of its
+# cells moved or took another footprint, and in a session also when any of
+# its cells changed. Touched nets lose their wires and are routed again, and
+# the session ends here.
+proc route_touched {reports} {
   set block [ord::get_db_block]
   set touched {}
-  set names $moved
-  foreach change $::round_changes {
-    lassign $change kind name from to
-    set old [[ord::get_db] findMaster $from]
-    set new [[ord::get_db] findMaster $to]
-    if {$kind ne "resized" || [$old getWidth] != [$new getWidth]} {
-      lappend names $name
+  dict for {name pins} [net_pins] {
+    if {![dict exists $::round_pins $name] || [dict get $::round_pins $name] ne $pins} {
+      dict set touched $name 1
     }
   }
-  foreach name [lsort -unique $names] {
+  set cells [moved_cells]
+  foreach change $::round_changes {
+    lassign $change kind name from to
+    if {$::round_session || $kind ne "resized" || ![same_footprint $from $to]} {
+      lappend cells $name
+    }
+  }
+  foreach name [lsort -unique $cells] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
+  set file [open $reports/touched_nets.txt w]
+  puts $file [join [lsort [dict keys $touched]] \n]
+  close $file
   if {![dict size $touched]} {
+    if {$::round_session} {
+      global_route -end_incremental
+      set ::round_session 0
+    }
     puts "routing: no net touched, the wiring stays as routed"
     return
   }
-  global_route -start_incremental
-  dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
+  if {!$::round_session} {
+    error "routing: [dict size $touched] nets touched outside an incremental session, which begin_edits opens before the edits"
+  }
+
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $reports/antenna.rpt
-  puts "routing: [dict size $touched] nets routed again"
+  set ::round_session 0
+  set held [hold_wires $touched]
+  detailed_route -output_drc $reports/drc_held.rpt -droute_end_iter 64 -verbose 1
+  release_wires $held
+
+  # The router's closing count sees each held via twice, as a cut short with
+  # its own copy, so the wiring is counted again without the copies.
+  detailed_route -check_only -output_drc $reports/drc.rpt
+  set channel [open $reports/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  puts "routing: [dict size $touched] nets routed again, $violations violations, $antennas antenna violations"
 }
 
 # FILL AND SAVE
 proc finish_round {design} {
   set reports $::env(ECO_RESULTS)
   file mkdir $reports
-  set moved [legalize_changed]
-  route_touched $moved $reports
+  legalize_changed
+  route_touched $reports
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement
