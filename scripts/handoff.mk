@@ -1,39 +1,65 @@
 # HAND-OFF
-# Every revision of both levels under build/handoff/REVISION/LEVEL, from the
-# routed databases and the sign-off runs that judged them. The manifest lists
-# every file with its checksum and the run that made it. Parasitics come from
-# the sign-off's extraction, and each mode's constraints as the sign-off read
-# them at SS.
+# Each database of both levels under build/handoff/DATABASE/LEVEL, from the
+# routed databases and the sign-off runs that judged them, with the views and
+# constraints of each clock that the database serves. The base serves 870 MHz.
+# The ECO database serves 900 and 950 MHz, and its views and constraints for
+# each clock lie in a folder of their own. The manifest lists every file with
+# its checksum and the run that made it. Parasitics come from the sign-off's
+# extraction, and each mode's constraints as the sign-off read them at SS.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 
-# $(call handoff_level,REVISION,LEVEL,LAYOUT_DIR,SIGNOFF_NAME,VIEWS_DIR)
-handoff_level = dir=$(HANDOFF)/$(1)/$(2); mkdir -p $$dir; \
-	report=$(BUILD)/signoff/$(4)/report.json; \
-	test -e $$report || { echo "handoff: no sign-off run $(4) in $(BUILD)/signoff"; exit 1; }; \
-	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report); \
-	put() { cp $$1 $$dir/$$2 && printf '%s\t%s\t%s\n' "$(1)/$(2)/$$2" "$$(sha256sum < $$dir/$$2 | cut -c1-16)" "$$3" >> $(HANDOFF)/manifest.tsv; }; \
-	for kind in odb def v; do put $(3)/$(2).$$kind $(2).$$kind "layout $(3)"; done; \
-	put $(3)/$(2).gds $(2).gds "GDS merge $(3)/$(2)_gds.log"; \
+# $(call handoff_put,DIR,FILE,NAME,MADE_BY)
+handoff_put = cp $(2) $(1)/$(3) && \
+	printf '%s\t%s\t%s\n' "$(patsubst $(HANDOFF)/%,%,$(1))/$(3)" "$$(sha256sum < $(1)/$(3) | cut -c1-16)" "$(4)" >> $(HANDOFF)/manifest.tsv
+
+# $(call handoff_verdict,SIGNOFF_NAME) is the shell's text of the run's verdict.
+handoff_verdict = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(BUILD)/signoff/$(1)/report.json)
+
+# $(call handoff_database,DATABASE,LEVEL,LAYOUT_DIR,SIGNOFF_NAME)
+handoff_database = mkdir -p $(HANDOFF)/$(1)/$(2) && \
+	test -e $(BUILD)/signoff/$(4)/report.json || { echo "handoff: no sign-off run $(4) in $(BUILD)/signoff"; exit 1; }; \
+	for kind in odb def v; do $(call handoff_put,$(HANDOFF)/$(1)/$(2),$(3)/$(2).$$kind,$(2).$$kind,layout $(3)) || exit 1; done; \
+	$(call handoff_put,$(HANDOFF)/$(1)/$(2),$(3)/$(2).gds,$(2).gds,GDS merge $(3)/$(2)_gds.log) || exit 1; \
 	for corner in SS TT FF; do \
-		put $(BUILD)/signoff/$(4)/parasitics/$$corner.spef $(2)_$$corner.spef "sign-off run $(4), $$verdict"; done; \
+		$(call handoff_put,$(HANDOFF)/$(1)/$(2),$(BUILD)/signoff/$(4)/parasitics/$$corner.spef,$(2)_$$corner.spef,sign-off run $(4)$(comma) $(call handoff_verdict,$(4))) || exit 1; \
+	done
+
+# $(call handoff_views,DIR,LEVEL,SIGNOFF_NAME,VIEWS_DIR)
+handoff_views = mkdir -p $(HANDOFF)/$(1) && \
+	test -e $(BUILD)/signoff/$(3)/report.json || { echo "handoff: no sign-off run $(3) in $(BUILD)/signoff"; exit 1; }; \
 	for mode in func shift; do \
-		put $(BUILD)/signoff/$(4)/timing/$$mode/SS/effective.sdc $(2)_$$mode.sdc "sign-off run $(4), $$verdict"; done; \
-	if [ -n "$(5)" ]; then \
-		put $(5)/$(2).lef $(2).lef "views $(5)"; \
-		for corner in SS TT FF; do put $(5)/$(2)_$$corner.lib $(2)_$$corner.lib "views $(5)/views_$$corner.log"; done; \
-	fi
+		$(call handoff_put,$(HANDOFF)/$(1),$(BUILD)/signoff/$(3)/timing/$$mode/SS/effective.sdc,$(2)_$$mode.sdc,sign-off run $(3)$(comma) $(call handoff_verdict,$(3))) || exit 1; \
+	done; \
+	$(call handoff_put,$(HANDOFF)/$(1),$(4)/$(2).lef,$(2).lef,views $(4)) || exit 1; \
+	for corner in SS TT FF; do $(call handoff_put,$(HANDOFF)/$(1),$(4)/$(2)_$$corner.lib,$(2)_$$corner.lib,views $(4)/views_$$corner.log) || exit 1; done
+
+# Both clocks of the ECO database must have been judged on the same
+# extraction, since one set of parasitics ships for both. The files differ
+# only in their date line.
+handoff_same_parasitics = for corner in SS TT FF; do \
+		diff -q -I '^\*DATE ' $(BUILD)/signoff/$(1)/parasitics/$$corner.spef $(BUILD)/signoff/$(2)/parasitics/$$corner.spef > /dev/null \
+			|| { echo "handoff: the parasitics of $(1) and $(2) differ at $$corner"; exit 1; }; \
+	done
+
+comma := ,
 
 handoff:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@printf 'file\tsha256 (first 16)\tmade by\n' > $(HANDOFF)/manifest.tsv
-	@$(call handoff_level,base,afd_slice,$(SLICE_PNR)/final,afd_slice,$(SLICE_VIEWS))
-	@$(call handoff_level,base,afd_top,$(TOP_PNR)/final,afd_top,$(TOP_VIEWS))
-	@$(call handoff_level,eco,afd_slice,$(ECO_SLICE),afd_slice_eco,$(ECO_SLICE_VIEWS))
-	@$(call handoff_level,eco,afd_top,$(ECO_TOP),afd_top_eco,$(ECO_TOP_VIEW_DIR))
-	@$(call handoff_level,eco_950,afd_slice,$(ECO950_SLICE),afd_slice_950,$(ECO950_SLICE_VIEWS))
-	@$(call handoff_level,eco_950,afd_top,$(ECO950_TOP),afd_top_950,$(ECO950_TOP_VIEW_DIR))
+	@$(call handoff_database,base,afd_slice,$(SLICE_PNR)/final,afd_slice)
+	@$(call handoff_views,base/afd_slice,afd_slice,afd_slice,$(SLICE_VIEWS))
+	@$(call handoff_database,base,afd_top,$(TOP_PNR)/final,afd_top)
+	@$(call handoff_views,base/afd_top,afd_top,afd_top,$(TOP_VIEWS))
+	@$(call handoff_same_parasitics,afd_slice_950,afd_slice_eco)
+	@$(call handoff_same_parasitics,afd_top_950,afd_top_eco)
+	@$(call handoff_database,eco,afd_slice,$(ECO950_SLICE),afd_slice_950)
+	@$(call handoff_views,eco/afd_slice/900mhz,afd_slice,afd_slice_eco,$(ECO_SLICE_VIEWS))
+	@$(call handoff_views,eco/afd_slice/950mhz,afd_slice,afd_slice_950,$(ECO950_SLICE_VIEWS))
+	@$(call handoff_database,eco,afd_top,$(ECO950_TOP),afd_top_950)
+	@$(call handoff_views,eco/afd_top/900mhz,afd_top,afd_top_eco,$(ECO_TOP_VIEW_DIR))
+	@$(call handoff_views,eco/afd_top/950mhz,afd_top,afd_top_950,$(ECO950_TOP_VIEW_DIR))
 	@printf 'commit\t%s%s\n' "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/manifest.tsv
 	@echo "hand-off in $(HANDOFF), $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 2)) files listed in $(HANDOFF)/manifest.tsv"
