@@ -79,13 +79,14 @@ afd_top_eco,bench_latency_cycles,12
 afd_top_eco,cell_area_um2,3931.92
 afd_top_eco,core_area_um2,175649
 afd_top_eco,die_area_um2,179510
+afd_top_eco,eco_changed_cells,16
 afd_top_eco,excepted_endpoints,4238
 afd_top_eco,exceptions,18
 afd_top_eco,hold_slack_ns,0.013451
 afd_top_eco,max_delays_ns,4.76
 afd_top_eco,period_ns,1.111
-afd_top_eco,power_mw,778.342
-afd_top_eco,setup_slack_ns,0.047314
+afd_top_eco,power_mw,778.359
+afd_top_eco,setup_slack_ns,0.062083
 afd_top_eco,synth_cells,17721
 afd_top_eco,timed_endpoints,29076
 afd_top_eco,wire_length_um,202608
