@@ -8,44 +8,46 @@ what the chip needs to provide and what it gets back.
 Revisions
 ---------
 
-Three revisions ship. The base and the 900 MHz revision have the same netlist,
-placement, routing and GDS, because the 900 MHz timing already held on the
-base's routed databases and its ECO took no round. The 950 MHz revision is the
-same layout with 49 cells of each slice and 16 cells of the top swapped to a
-faster threshold voltage: no cell moved and no wire changed
-(``runs/eco.rst``). Each revision is signed off at its own clock, with its own
-constraints, and its views are for that clock only.
+Each level ships as two routed databases. The base database serves 870 MHz.
+The ECO database is the base's with 49 cells of each slice and 16 cells of the
+top swapped to a faster threshold voltage, with no cell moved and no wire
+changed (``runs/eco.rst``). It serves both 900 MHz and 950 MHz. Each clock is
+signed off on its database with its own constraints, and has its own timing
+views.
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
-     - ``clk``
+   * - ``clk``
      - use
+     - database
      - constraints
-   * - base
-     - 870 MHz (1.149 ns)
+     - views
+   * - 870 MHz (1.149 ns)
      - the current pipe clock
+     - base
      - ``constraints/``
-   * - 900 MHz
-     - 900 MHz (1.111 ns)
+     - ``base/LEVEL``
+   * - 900 MHz (1.111 ns)
      - once the pipe clock rises for the next stepping
+     - ECO
      - ``constraints/`` with ``eco/afd_900mhz.patch``
-   * - 950 MHz
-     - 950.6 MHz (1.052 ns)
+     - ``eco/LEVEL/900mhz``
+   * - 950.6 MHz (1.052 ns)
      - a faster pipe clock
+     - ECO
      - ``constraints/`` with ``eco/afd_950mhz.patch``
+     - ``eco/LEVEL/950mhz``
 
-The 900 MHz revision's sign-off passes every check but the frozen comparison,
-which the sign-off command cannot make on a layout equal to its start. The
-README lists this as open.
+A chip that may run either raised clock needs only the ECO database. Its
+timing is closed with the views of the clock that it runs.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is the pipe clock, 870 MHz for the base, 900 MHz and 950.6 MHz for
-  the two ECO revisions. ``hclk`` is the fabric clock, 400 MHz. They are asynchronous, and
-  the block contains every crossing between them.
+- ``clk`` is the pipe clock, 870 MHz on the base database, 900 MHz or
+  950.6 MHz on the ECO database. ``hclk`` is the fabric clock, 400 MHz. They
+  are asynchronous, and the block contains every crossing between them.
 - Balance the chip's clocks to the block's insertion delay, from its clock pin
   to its registers, below. The slices' registers lie within 26 ps of the top's
   mean at every corner.
@@ -124,9 +126,8 @@ Physical
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
 - Static IR drop: the specification's 3% per rail is shared out as 1.0% for
   the top's grid and 2.0% for each slice's. The top measured 0.35% on VDD and
-  0.41% on VSS (0.45% at 950 MHz), the slice 0.99% at 870 MHz, 1.02% at
-  900 MHz and 1.06% at 950 MHz, so the chip's grid above M7 has about 1.5%
-  left.
+  0.41% on VSS at 870 MHz, 0.42% at 900 MHz and 0.45% at 950 MHz, the slice
+  0.99%, 1.02% and 1.06%, so the chip's grid above M7 has about 1.5% left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
   and 4 in the top (1,634, 1,634, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
@@ -135,12 +136,15 @@ Physical
 Hand-off views
 --------------
 
-``make handoff`` gathers every revision under ``build/handoff/REVISION/LEVEL``
-(``base``, ``eco`` for 900 MHz, ``eco_950``) after ``make signoff``, with
-``manifest.tsv`` naming each file's checksum and the run that made it. A
-revision's views are for its own clock: the Liberty files hold no period, but
-the sign-off, the flat timing and the check of the views below were made at
-that clock only.
+``make handoff`` gathers both databases of each level after ``make signoff``,
+with ``manifest.tsv`` naming each file's checksum and the run that made it.
+The database files and parasitics lie in ``build/handoff/DATABASE/LEVEL``
+(``base`` or ``eco``), and each clock's constraints and views beside them, in
+the level's folder for the base and in ``900mhz`` and ``950mhz`` for the ECO
+database. Both clocks of the ECO database are signed off on the same
+extraction, and the hand-off refuses to gather them if the two runs' SPEF
+files differ. The Liberty files hold no period, but the sign-off, the flat
+timing and the check of the views below were made at one clock each.
 
 .. list-table::
    :header-rows: 1

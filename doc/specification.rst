@@ -31,7 +31,8 @@ Levels and clocks
      - controller, registers, counters, crossings
    * - core clock
      - ``clk``
-     - 1.149 ns (870 MHz) for the base, 1.111 ns (900 MHz) after the timing ECO
+     - 1.149 ns (870 MHz) for the base, 1.111 ns (900 MHz) and 1.052 ns
+       (950.6 MHz) for the ECO revisions
    * - fabric clock
      - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
@@ -57,6 +58,38 @@ function. Each slice has 12 register files, 96 in the block.
 Every clock in every mode has a setup uncertainty of 3% of its period and a hold
 uncertainty of 8 ps. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and
 hold also at FF.
+
+Revisions
+---------
+
+Each level has two routed databases. The base database is signed off at
+870 MHz. The ECO database is the base's with 49 cells of each slice and 16 cells
+of the top swapped to a faster threshold voltage, with no cell moved and no wire
+changed. It is signed off at 900 MHz and at 950 MHz, each time with the
+revision's own constraints, and each clock has its own timing views of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - database
+     - constraints
+     - views
+   * - 870 MHz (1.149 ns)
+     - base
+     - ``constraints/``
+     - the base's
+   * - 900 MHz (1.111 ns)
+     - ECO
+     - ``constraints/`` with ``eco/afd_900mhz.patch``
+     - the ECO database's at 900 MHz
+   * - 950.6 MHz (1.052 ns)
+     - ECO
+     - ``constraints/`` with ``eco/afd_950mhz.patch``
+     - the ECO database's at 950 MHz
+
+Only the core period changes between revisions. The port budgets are shares of
+it, and the setup uncertainty stays at 34.5 ps, 3% of the base's period.
 
 Slice
 -----

@@ -28,9 +28,12 @@ Method
   top, the eight slices are in it: 12,890 instances in the slice (4% is 515) and
   24,183 at the top (967).
 - A level that meets 1.111 ns at SS and hold at FF in both modes, alone and
-  flat, takes no further round. Its revision's database is then the last
-  round's, here the base's (``ECO_SLICE_ROUNDS`` and ``ECO_TOP_ROUNDS`` in
-  ``eco/eco.mk`` are empty).
+  flat, takes no further round. Round 0 met it at both levels, so the
+  revision needs no round of its own. Up to release 1.1 its databases were
+  the base's. Since release 1.2 it ships on the 950 MHz revision's databases
+  (round 1 of each level), which meet the faster clock, so one database per
+  level serves both raised clocks. The sign-off's frozen check, which refused
+  the base's layout because it equals its start, can now judge the revision.
 
 Classes
 -------
@@ -183,44 +186,112 @@ the bus (``u_bus.g_pair[3].write_pipe``) and goes straight to the slice's pins::
                           -30.8 1405.1   library setup time
                                    47.3   slack (MET)
 
+Round 1 at 1.111 ns
+-------------------
+
+The shared databases are timed again with the 900 MHz constraints, the top
+with the shared slice's 900 MHz views (``build/eco/LEVEL/round1``). Both
+levels meet 1.111 ns in both modes, with more setup slack than the base's
+layout gave (+21.5 ps in the slice and +47.3 ps at the top in round 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - afd_slice
+     - afd_top
+   * - WNS SS, func (ps)
+     - +63.1 (multiply and compare)
+     - +62.1 (controller)
+   * - TNS SS, func (ps)
+     - 0
+     - 0
+   * - WNS SS, shift (ps)
+     - +6320.3
+     - +980.0
+   * - hold WNS FF, func (ps)
+     - +6.4 (ports)
+     - +13.5 (scan)
+   * - hold WNS FF, shift (ps)
+     - +6.4
+     - +13.1
+   * - failing endpoints
+     - 0
+     - 0
+   * - added, resized, moved
+     - 0, 49, 0
+     - 0, 16, 0
+   * - changed in total
+     - 49 of 12,890 (0.38%)
+     - 16 of 24,183 (0.07%)
+   * - share of the 4% budget
+     - 49 of 515 (9.5%)
+     - 16 of 967 (1.7%)
+   * - SLVT share
+     - 1.6% (203 of 12,878 cells)
+     - 1.3% (318 of 24,175 cells)
+
+Slice round 1 by class (``build/eco/afd_slice/round1/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    multiply_compare         384       63.1        0.0        0        21.9
+    other                   2451       75.2        0.0        0        17.4
+    ports                    247      156.2        0.0        0         6.4
+    register_files           254      521.6        0.0        0        15.5
+    scan                    3025      561.6        0.0        0         8.9
+    sketch_loop             1280      127.6        0.0        0        22.9
+    scan (shift)            7641     6320.3        0.0        0         6.4
+
+Top round 1 by class (``build/eco/afd_top/round1/summary.txt``)::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4728       62.1        0.0        0        17.2
+    crossings               1057      903.6        0.0        0           -
+    fabric                   467     2197.5        0.0        0        26.1
+    ports                   2062      170.6        0.0        0        13.6
+    scan                    6439      423.3        0.0        0        13.5
+    slices_0_5               621      271.2        0.0        0        47.2
+    slices_6_7               216      317.3        0.0        0        65.3
+    scan (shift)            8864      980.0        0.0        0        13.1
+
+Hold at FF in the slice stays at the base's +6.4 ps, on the same port path.
+The top's class report reads +13.1 ps in shift mode on ``scan_in[30]`` into
+``u_slice7/scan_in[2]``, as at 950 MHz: the shared slice's views come from
+the rounds' extraction, which is made as the sign-off's, and the base's views
+from the router's. Round 0 of the top, which make now times with the same
+views, reads +13.1 ps there too (+14.2 ps with the base's views in release
+1.1). The sign-off and flat timing below give the base's figures.
+
 Sign-off of the revision
 ------------------------
 
-Each revision has its own configuration (``signoff/afd_slice_eco.toml``,
-``signoff/afd_top_eco.toml``) with the base's limits, the patched constraints,
-the workload run at 1.111 ns, a ``[frozen]`` table on the base's routed DEF
-(ports, logic, clock tree, pins, pin order and outline) and a goal of at most
-4% changed instances. The top reads the slice revision's views and GDS.
+Each level has its own configuration (``signoff/afd_slice_eco.toml``,
+``signoff/afd_top_eco.toml``) with the base's limits, the 900 MHz
+constraints, the workload run at 1.111 ns, a period goal of at most 1.111 ns,
+``[frozen]`` on the base's routed DEF (ports, logic, clock tree, pins, pin
+order and outline) and the goal on ``cells_added + cells_resized +
+cells_moved`` (at most 515 and 967). Both name the shared database's DEF and
+GDS. The top reads the slice's 900 MHz views and the shared slice's GDS, and
+its levels check reads the slice's 900 MHz run.
 
-Both full runs (main build) pass every check but the frozen check and what
-follows from it, and stand at SIGNOFF OPEN::
+Up to release 1.1 the revision's layout was the base's, and the frozen check
+refused it ("frozen.start is the final layout itself"), so the frozen item
+and the changed-cell goal stood in ``signoff/pending`` as ``tool:`` rows. On
+the shared database both full runs in the main build (commit 91721e8) gave
+SIGNOFF PASS, and ``signoff/pending`` is gone::
 
-   OPEN  frozen       0 of 1 items passed, 6 s
-         error run: frozen.start is the final layout itself [open: tool: ...]
-   OPEN  goals        4 of 5 items passed, 0 s
-         error eco_changed_cells: this run measured no figure cells_added; ...
-   SIGNOFF OPEN afd_slice_eco (not signed off): 27 passed; open: frozen, goals
+   PASS  frozen       6 of 6 items passed, 349 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS afd_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-   OPEN  levels       0 of 1 items passed, 0 s
-         fail afd_slice: build/signoff/afd_slice_eco/report.json says OPEN [open: listed at the block's level]
-   SIGNOFF OPEN afd_top_eco (not signed off): 27 passed; open: frozen, levels, goals
+   PASS  frozen       6 of 6 items passed, 266 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS afd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The frozen check refuses a layout equal to its start, and the changed-cell
-figures come only from that check. No round changed a cell, so both items
-stand in ``signoff/pending`` as ``tool:`` rows. The top's levels item is open
-because the slice's run is. The project's own checks stand in for the two
-rows:
-
-- ``make check-frozen`` compares each revision's DEF with its base's: every
-  macro's place and orientation, every line of the supply nets, every
-  instance's cell and place, and the slice's LEF. It counts 0 instances added,
-  resized or moved at both levels, and it refuses a copy with one register file
-  moved by a track and one grid via stack dropped (``make check-frozen-bad``).
-- ``make equiv-eco`` proves each revision's routed netlist equal to its base's,
-  register by register and in every mode, with the register files and the
-  slices compared at their pins (``EQUIVALENT (mode strict)`` at both levels).
-  The same proof refuses a copy of the slice with one AND2 turned into an OR2
-  (``make equiv-eco-bad``).
+The sign-off counts 0 cells added, 49 resized and 0 moved in the slice, 0, 16
+and 0 at the top, no cell removed and no net rerouted, as ``make
+check-frozen`` does.
 
 .. list-table::
    :header-rows: 1
@@ -229,17 +300,17 @@ rows:
      - afd_slice
      - afd_top
    * - setup slack, SS
-     - +21.5 ps
-     - +47.3 ps
+     - +63.1 ps (+21.5 ps on the base's layout)
+     - +62.1 ps (+47.3 ps)
    * - hold slack, FF
      - +6.4 ps
      - +13.5 ps
-   * - power, workload at 1.111 ns
-     - 96.1 mW (93.9 at 1.149 ns)
-     - 778.3 mW, the slices included
+   * - power at TT, workload at 1.111 ns
+     - 96.1 mW (93.9 mW at 1.149 ns, 99.9 mW at 1.052 ns)
+     - 778.4 mW, the slices included (760.4 mW and 808.7 mW)
    * - IR drop
-     - 1.02% (share 2.0%)
-     - 0.43% (share 1.0%)
+     - 1.02% VDD, 0.93% VSS (share 2.0%)
+     - 0.36% VDD, 0.42% VSS (share 1.0%)
    * - clock skew, port skew
      - 13.7 ps, 7.8 ps
      - 31.9 ps, 19.8 ps
@@ -247,15 +318,26 @@ rows:
      - 0
      - 0
 
-Flat timing at 1.111 ns (``make flat-timing-eco``) passes in every mode and
-corner: setup +21.5 ps at SS (a path inside the slices), hold +13.4 ps at FF,
-and +262.6 ps setup across the slice boundary. The routed floorplan checks and
-the routed scan shift (36 chains) and four-state reset simulations pass on the
-revision's netlists.
+Power at 1.111 ns is within 0.1 mW of the base's layout at the same clock
+(96.1 and 778.3 mW in release 1.1): the swapped cells' leakage and speed
+change little at TT.
 
-In the release run (``signoff.rst``) both revisions were signed off again with
-``--release``, under which an open item fails: the two 900 MHz configurations
-failed on these items alone, and every other check passed.
+Flat timing at 1.111 ns (``make flat-timing-eco``, both levels with the
+900 MHz runs' parasitics, main build at 0820628) passes in every mode and
+corner, with the base's flat hold::
+
+    func   SS  PASS setup 62.1 ps (TNS 0.0)  hold 30.2 ps (TNS 0.0)  across slices setup 262.6 hold 46.9
+    func   FF  PASS setup 311.9 ps (TNS 0.0)  hold 13.4 ps (TNS 0.0)  across slices setup 472.5 hold 15.0
+    shift  FF  PASS setup 1071.3 ps (TNS 0.0)  hold 13.4 ps (TNS 0.0)  across slices setup 6449.1 hold 15.1
+
+The top's 900 MHz views, written from the shared database with the 900 MHz
+constraints, agree with flat timing within 2.3 ps at the ports
+(``make check-top-views-eco``). The routed floorplan checks, the routed scan
+shift of all 36 chains and the four-state reset simulation, ``make
+check-frozen`` (0 added, 49 and 16 resized, 0 moved; macros, grid and the
+slice's LEF equal to the base's) and the netlist proofs against the base
+(``EQUIVALENT (mode strict)`` at both levels) pass on the revision, with their
+bad inputs refused. The release run repeats all of them (``signoff.rst``).
 
 950 MHz timing ECO
 ==================
@@ -611,3 +693,115 @@ macros and 23,315 grid lines of the slice, 8 slices and 185,555 grid lines of
 the top unchanged, and the slice's LEF equal to the base's) and the netlist
 proofs against the base (``make equiv-eco-950``, ``EQUIVALENT (mode strict)``
 at both levels) pass on the revision.
+
+Test round of the moving and routing path
+=========================================
+
+The 950 MHz rounds only swapped threshold voltages, so the rounds' code for
+legalization, incremental routing and fill had never moved a cell or routed a
+net. ``make eco-round-test`` runs a test round (``tests/eco_round``) on a copy
+of the routed base slice at 1.052 ns, through the same procedures of
+``eco/round.tcl`` as the shipped rounds. Nothing of it ships. It is a step of
+``make signoff`` and takes about 2.5 minutes, most of it in the extraction,
+the reports, the proof and the reading of the DEFs. CI does not run it,
+because CI builds no routed slice.
+
+Changes to the round code
+-------------------------
+
+- The router updates the routes of edits only inside an incremental session
+  of the global router that is open when the edits are made. Up to release 1.1
+  the session opened after the edits and the legalization. ``begin_edits`` now
+  opens it before the first edit that moves cells or wires, and
+  ``route_touched`` closes it and refuses touched nets when no session is
+  open. Swap rounds open none, because inside a session the router took the
+  wires off every net of a swapped cell (192 nets in the slice's 950 MHz
+  round).
+- Touched nets are those whose pins changed, new nets, and the nets of moved
+  cells and of cells that took another footprint. They lose their wires, and
+  the session's end routes them globally before the detailed route.
+- Legalization locks every unchanged cell and sets it placed again after.
+- The router moves routed neighbours out of the way of the nets that it
+  routes. In the first test run two untouched nets changed: ``_01398_`` got a
+  jog of 0.144 um on M3 with two M2 segments and two vias, and an end of
+  ``_01403_`` moved 36 nm to make way for ``_07670_``, a net of the resized
+  cell. With ``_01403_`` put back, the router's check found a short between
+  the two. Neither dont_touch on the untouched nets nor routing them as the
+  first nets kept them in place. The round therefore holds every untouched
+  net through the detailed route: the net is made special and gets a copy of
+  its wire as special shapes, which the router treats as fixed, and the copies
+  go again afterwards. The router's closing count sees each held via as a cut
+  short with its own copy (124,958 in the test), so the wiring is counted
+  again with the copies removed.
+
+The 950 MHz rounds, run again with the changed code, give DEFs and netlists
+byte-identical to the ones signed off in release 1.1.
+
+Changes of the test round
+-------------------------
+
+The worst path at SS runs from ``u_share.fraction4[4]`` to
+``u_share.scaled5[23]`` (-40.6 ps in the round's own timer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - rule
+     - result
+   * - resize to a wider footprint
+     - the slowest data cell of the path that has a stronger drive of its
+       function and flavour on a wider master takes the next such drive
+     - ``_15652_`` AO332x1 to AO332x2 (RVT), moved by one site
+   * - buffer on a net with fanout
+     - on the path's net with the most loads, a BUFx2 (RVT) takes every load
+       but the path's own and those with less than 50 ps of setup slack
+     - ``eco_buffer2071`` on ``_01297_``, 14 of its 16 loads
+   * - cloned gate
+     - the gate of the path with the most loads is copied with its master and
+       inputs, and the copy takes the half of its loads with the most slack
+     - ``eco_clone`` of ``_15651_`` (INVx1, SLVT), 6 of its 13 loads
+
+Results
+-------
+
+``build/tests/eco_round/checks.log``::
+
+    PASS placement: 14766 cells of the base and 14768 of the round compared, 1 moved (_15652_)
+    PASS untouched wires: 11 touched nets, 14263 untouched nets compared, all equal to the base
+    PASS routing: 11 nets routed again, 0 violations, 0 antenna violations
+    PASS proof: passes: EQUIVALENT (mode strict)
+    PASS changed instances: added, resized, moved: 2 1 1 against the base, 2 1 1 in the round; 3 distinct of 12890
+    PASS timing: setup -37.5 ps at SS (TNS -351.8 ps, 21 failing endpoints), hold 6.4 ps at FF
+
+The test round does not aim to close 1.052 ns. Its worst path after the
+changes is the base's, ``u_decide.draw_line[88]`` to
+``u_decide.product_high8[21]`` at -37.5 ps, and hold stays at +6.4 ps on the
+port path ``ctl_write_fair[3]``. Of 13,989 nets held, none changed.
+
+``make eco-round-test-bad`` gives the checks a copy of the round's DEF with
+one unchanged cell one site east and one M2 segment of an untouched net 36 nm
+north. The checks refuse it::
+
+    FAIL placement: ... 2 moved (_12081_ _15652_); 1 faults: _12081_ moved unlisted, + PLACED ( 36774 102330 ) FS -> + PLACED ( 36828 102330 ) FS
+    FAIL untouched wires: 11 touched nets, 14263 untouched nets compared; 1 untouched nets' wires differ from the base, among them _00001_
+    FAIL changed instances: added, resized, moved: 2 1 2 against the base, 2 1 1 in the round; 4 distinct of 12890
+
+The run without held wires failed the same check on ``_01398_`` and
+``_01403_``. The old order, with the session opened after the edits, also
+routed clean, with other wires on the touched nets and two other untouched
+nets moved, so the checks see its effect only through the moved neighbours.
+
+Not covered
+-----------
+
+- A functional ECO with spare cells, and a metal-only change.
+- The top level: the test runs on the slice only.
+- Hold repair by the router's repair commands, and repeated antenna repair
+  after long nets are routed again.
+- The detailed route of an ECO stopping on a pin without an access point on
+  an untouched net, which can happen on routed ASAP7 blocks. It did not occur
+  here, and the round has no recovery for it (destroying that net's wires as
+  well and routing again).
+- Nets routed again are checked by the router's own DRC count, by the antenna
+  check and by extraction and timing, not by a sign-off run.

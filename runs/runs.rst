@@ -451,9 +451,76 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - as the main build, byte for byte
      - ea40984
+   * - eco900-round1-slice
+     - afd_slice
+     - round 1 of the ECO database timed at 1.111 ns, func and shift
+     - +63.1
+     - 0
+     - +6.4 (FF)
+     - 
+     - 
+     - 0 added, 49 resized, 0 moved of 12,890; SLVT 1.6%
+     - 91721e8
+   * - eco900-round1-top
+     - afd_top
+     - round 1 of the ECO database timed at 1.111 ns with the slice's 900 MHz
+       views, func and shift
+     - +62.1
+     - 0
+     - +13.1 (FF, class report)
+     - 
+     - 
+     - 0 added, 16 resized, 0 moved of 24,183; SLVT 1.3%
+     - 91721e8
+   * - slice-eco-shared-signoff
+     - afd_slice
+     - full sign-off of the 900 MHz revision on the ECO database with
+       ``--record``: SIGNOFF PASS (frozen: 0 added, 49 resized, 0 moved)
+     - +63.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - IR drop 1.02%, 96.1 mW
+     - 91721e8
+   * - top-eco-shared-signoff
+     - afd_top
+     - full sign-off of the 900 MHz top on the ECO database with
+       ``--record``: SIGNOFF PASS (frozen: 0 added, 16 resized, 0 moved;
+       levels on ``slice-eco-shared-signoff``)
+     - +62.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - IR drop 0.42%, 778.4 mW with the slices
+     - 91721e8
+   * - flat-timing-eco-shared
+     - both
+     - flat timing at 1.111 ns of the two runs above, every mode and corner;
+       the top's 900 MHz views within 2.3 ps of it at the ports
+     - +62.1
+     - 0
+     - +13.4 (FF)
+     - 
+     - 
+     - 
+     - 0820628
+   * - eco-round-test
+     - afd_slice
+     - test round of the ECO code on the routed base at 1.052 ns: a wider
+       resize, a buffer, a clone, legalization, routing of 11 nets with 13,989
+       held, fill; every check passes, the bad copy is refused
+     - -37.5
+     - -351.8
+     - +6.4 (FF)
+     - 0
+     - 0 violations, 0 antenna
+     - 2 added, 1 resized, 1 moved
+     - 797e444
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
 ``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both
 levels, flat timing and the worst paths by class), ``eco.rst`` (the 900 MHz
-and 950 MHz timing ECOs).
+and 950 MHz timing ECOs and the test round of the ECO code).
