@@ -518,6 +518,19 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 violations, 0 antenna
      - 2 added, 1 resized, 1 moved
      - 797e444
+   * - release-1.2
+     - both, two databases, three clocks
+     - one uninterrupted ``make signoff`` with ``--release`` from a clean
+       clone, 208 minutes (``signoff.rst``): SIGNOFF PASS for all six
+       configurations, every project step passes, the test round included;
+       ``make handoff``, 64 files
+     - +59.5 / +85.3 (base), +63.1 / +62.1 (900 MHz), +4.1 / +3.1 (950 MHz)
+     - 0
+     - +6.4 / +13.5 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - as the main build, byte for byte but the SPEF's date line
+     - 0820628
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

@@ -552,3 +552,49 @@ configurations passed, the record included. The project's steps all passed::
 900 MHz sign-off steps, as expected. ``make handoff`` in the same clone then
 gathered 78 files of the three revisions with their manifest, whose last line
 names commit ea40984.
+
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran
+once, without a break, in a fresh clone of commit 0820628 with an empty build
+folder, from 14:32 to 18:01 UTC (208 minutes). It synthesized and laid
+out both levels, built the ECO database's rounds, the views of each clock and
+the test round, and ran 23 steps, at most three side by side with 4 cores for
+each sign-off run. Every DEF, GDS, netlist, LEF, Liberty file, round change list and
+constraint file that we compared with the main build is byte-identical to it,
+the test round's DEF included, and the SPEF files differ only in their date
+line. The verdicts::
+
+   SIGNOFF PASS afd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS afd_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS afd_slice_950: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top_950: 31 passed; not applicable: antenna, rebuilt, faults
+
+All six configurations pass under ``--release``, the record included, with no
+pending row. The project's steps all passed::
+
+   flat timing passes in every mode and corner        (base +59.5 / +13.4 ps, 900 MHz +62.1 / +13.4 ps, 950 MHz +3.1 / +13.4 ps)
+   check-routed passes                                 (each database)
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of each database, at each step)
+   check_frozen: afd_slice passes, 12 macros and 23315 power grid lines are unchanged
+   check_frozen: afd_top passes, 8 macros and 185555 power grid lines are unchanged
+   afd_slice: of 12890 instances without fillers and tap cells, 0 added, 49 resized, 0 moved, 49 distinct (0.38% of the base, 4% is 515)
+   afd_top: of 24183 instances without fillers and tap cells, 0 added, 16 resized, 0 moved, 16 distinct (0.07% of the base, 4% is 967)
+   check_frozen refused build/checks/afd_slice_frozen_bad.def, as it should
+   EQUIVALENT (mode strict)                            (both levels of the ECO database against the base, at each clock)
+   the proof refused build/eco/equiv_bad/afd_slice.v, as it should
+   check_round: passes                                 (the test round, six checks)
+   check_round refused build/tests/eco_round/bad/afd_slice.def, as it should
+   the views of afd_top, 870 MHz, agree with flat timing
+   the views of afd_top, 900 MHz, agree with flat timing
+   the views of afd_top, 950 MHz, agree with flat timing
+   the check refused the views in build/top_views/bad, as it should
+   signoff: every step passed
+
+``make handoff`` in the same clone then gathered 64 files with their
+manifest, whose last line names commit 0820628: for each level the base
+database and the ECO database, each with its parasitics, and the constraints
+and views of every clock that it serves.

@@ -13,14 +13,12 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Release 1.1 holds three revisions of the routed block: the base, signed off at
-870 MHz, the 900 MHz revision, which is the base's layout under its own
-constraints, and the 950 MHz revision, taken from the base's routed databases
-by timing ECO (threshold voltage swaps on 49 cells of the slice and 16 of the
-top, no cell moved and no wire changed). The base and 950 MHz levels give
-SIGNOFF PASS. The 900 MHz levels pass every check but the sign-off's frozen
-comparison, which refuses a layout equal to its start, so they are not signed
-off by the command (see Release 1.1).
+Release 1.2 holds two routed databases of each level. The base database is
+signed off at 870 MHz. The ECO database is the base's after a timing ECO
+(threshold voltage swaps on 49 cells of the slice and 16 of the top, no cell
+moved and no wire changed), and it is signed off at both 900 MHz and 950 MHz,
+each clock with its own constraints and views. All six sign-off
+configurations give SIGNOFF PASS with `--release` (see Release 1.2).
 
 ## Targets and results
 
@@ -32,77 +30,80 @@ files rest on their typical-only view and are estimates.
 
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.1` (ea40984) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.1` (ea40984) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +21.5 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-signoff` (1067414), `slice-950-signoff` (3161ecb), `release-1.1` (ea40984) |
-| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +47.3 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-signoff` (1067414), `top-950-signoff` (3161ecb), `release-1.1` (ea40984) |
-| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +21.5 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco` (1067414), `flat-timing-950` (ea40984), `release-1.1` (ea40984) |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.1` (ea40984) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.43% | slice 1.06%, top 0.45% | `release-1.0` (0fc8b92), `slice-950-signoff`, `top-950-signoff` |
-| power at TT, workload at the revision's clock | | slice 93.9 mW, top 760.4 mW | 96.1 mW, 778.3 mW | 99.9 mW, 808.7 mW (slice leakage 1.5509 mW, base 1.5506 mW) | same runs |
-| ECO changed instances | at most 4% per level | | 0 of 12,890 (slice), 0 of 24,183 (top) | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget); the sign-off counts 0 added, 49 and 16 resized, 0 moved | `eco-round0-*` (1067414), `eco950-round1-*` (3161ecb), `make check-frozen-950` |
-| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | same cells | slice 1.6%, top 1.3% | `make check-routed`, `check-routed-eco-950` |
-| slice utilization | 53% | 53.87% | same layout | same layout | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
+| database | | base | ECO | ECO | |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.2` (0820628) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.2` (0820628) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +63.1 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-shared-signoff` (91721e8), `slice-950-signoff` (3161ecb), `release-1.2` (0820628) |
+| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +62.1 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-shared-signoff` (91721e8), `top-950-signoff` (3161ecb), `release-1.2` (0820628) |
+| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +62.1 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco-shared` (0820628), `flat-timing-950` (ea40984), `release-1.2` (0820628) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.2` (0820628) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.42% | slice 1.06%, top 0.45% | `release-1.0` (0fc8b92), `slice-eco-shared-signoff`, `top-eco-shared-signoff`, `slice-950-signoff`, `top-950-signoff` |
+| power at TT, workload at the revision's clock | | slice 93.9 mW, top 760.4 mW | 96.1 mW, 778.4 mW | 99.9 mW, 808.7 mW (slice leakage 1.5509 mW, base 1.5506 mW) | same runs |
+| ECO changed instances | at most 4% per level | | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget), the shared database | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget); the sign-off counts 0 added, 49 and 16 resized, 0 moved | `eco900-round1-*` (91721e8), `eco950-round1-*` (3161ecb), `make check-frozen`, `check-frozen-950` |
+| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | slice 1.6%, top 1.3% | slice 1.6%, top 1.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` |
+| slice utilization | 53% | 53.87% | same cells and places | same cells and places | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
 | channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
 | keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-1.0` (0fc8b92), `release-1.1` |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-1.0` (0fc8b92), `release-1.2` |
 | outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `top-signoff-final` (ec013d0) |
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
 | slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | same | `slice-signoff-final`, `runs/rows.rst` |
 | block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `top-signoff-final` (ec013d0, `all_levels_cells`) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the 950 MHz revision to release 1.0: its constraint patch and
-one ECO round a level in `eco/`, run by make on the routed base, its sign-off
-configurations (`signoff/afd_slice_950.toml`, `signoff/afd_top_950.toml`),
-and the same project checks as the other revisions. It also adds the top's
-LEF and Liberty views for every revision, with a check of them against flat
-timing, to `make handoff`, and runs the steps of `make signoff` side by side.
-The release run (`release-1.1`, commit ea40984, in `runs/signoff.rst`) was one
-uninterrupted `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an
-empty build folder, 176 minutes at 4 cores a sign-off run and three steps side
-by side. Its layouts and views are byte-identical to the main build's. It gave
-SIGNOFF PASS for `afd_slice`, `afd_top`, `afd_slice_950` and `afd_top_950`,
-failures of `afd_slice_eco` and `afd_top_eco` on their `tool:` rows alone, and
-every project check passed. `make handoff` in that clone gathered 78 files.
+Release 1.2 ships the 900 MHz revision on the 950 MHz revision's routed
+databases. Round 0 had met 1.111 ns on the base's layout, so the 900 MHz
+revision took no round of its own, and up to release 1.1 its layout was the
+base's, which the sign-off's frozen check refused as equal to its start. The
+ECO database meets 1.052 ns and therefore 1.111 ns, with more in hand (+63.1
+and +62.1 ps against +21.5 and +47.3 ps), and one database per level now
+serves both raised clocks. The release also fixes and proves the rounds' code
+for changes that move cells or wires, and gathers the hand-off by database.
+
+The release run (`release-1.2`, commit 0820628, in `runs/signoff.rst`) was one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
+SIGNOFF_JOBS=3` in a clean clone with an empty build folder, 208 minutes. It gave SIGNOFF PASS for all six configurations (`afd_slice`,
+`afd_top`, `afd_slice_eco`, `afd_top_eco`, `afd_slice_950`, `afd_top_950`),
+and every project step passed, the test round included. `make handoff` in that
+clone gathered 64 files: two databases a level, with the top's LEF
+and Liberty and the slice's views for each clock. Releases 1.0 (0fc8b92) and
+1.1 (ea40984) stay buildable from their commits.
 
 Closed:
 
-- The 950 MHz revision at both levels: SIGNOFF PASS with the frozen check and
-  the goal on changed cells (49 of 515 in the slice, 16 of 967 at the top),
-  flat timing at 1.052 ns, netlist proofs against the base, routed scan shift
-  and four-state reset, and the comparison of macros and grid with the base
-  (`runs/eco.rst`).
-- The top's hand-off views for every revision, which agree with flat timing
-  within 3 ps at the ports (`make check-top-views`, tolerance 5 ps).
-- DRC once more on the 950 MHz GDS of each level with another draw of windows
-  (`--seed 11`): no marker beyond the kit's stock ones.
-- From release 1.0: both base levels at 870 MHz on the final limits, and the
-  900 MHz revision's timing, proofs and project checks.
+- The 900 MHz revision at both levels: SIGNOFF PASS with the frozen check and
+  the goal on changed cells (49 of 515, 16 of 967), flat timing at 1.111 ns,
+  the netlist proofs against the base, routed scan shift and four-state
+  reset, the comparison of macros and grid with the base and the check of the
+  top's views (`runs/eco.rst`). `signoff/pending` is gone.
+- The rounds' legalization and routing: the router's incremental session now
+  opens before the first edit that moves cells or wires, every unchanged cell
+  is locked, and untouched nets are held through the detailed route, which
+  had moved two of them. A test round on the routed base slice (`make
+  eco-round-test`, a step of `make signoff`) makes a resize to a wider
+  footprint, a buffer insertion and a gate clone, and checks that only the
+  new and resized cells moved, that every untouched net's wires equal the
+  base's, that routing ended with no violation or antenna fault, the netlist
+  proof, the changed-cell counts and the timing reports. It refuses a copy with
+  a displaced cell and a moved wire.
+- From releases 1.0 and 1.1: the base at 870 MHz and the 950 MHz revision,
+  the top's hand-off views for every clock.
 
 Open:
 
-- The 900 MHz revision is still not signed off by the command. Its frozen check
-  refuses a layout equal to its start ("frozen.start is the final layout
-  itself"), and the goal on changed cells needs that check's figures. Both
-  stand in `signoff/pending` as `tool:` rows (tried again at signoff 1.6d with
-  the same answer), and `make check-frozen` and `make equiv-eco` stand in for
-  them. `signoff run --release` therefore fails on the two 900 MHz
-  configurations.
-- The 950 MHz rounds changed only threshold voltages, so the rounds'
-  legalization, incremental routing and fill steps found nothing to do: they
-  are written and ran, but have not yet moved a cell or routed a net. The
-  routing step also opens the router's incremental mode only after the edits
-  and legalization, so it may not see those changes; it needs a test on a
-  round that moves cells.
-- The 950 MHz levels meet with little in hand: +4.1 ps setup in the slice and
-  +3.1 ps at the top. They carry the base's 34.5 ps of setup uncertainty,
-  2.9 ps more than 3% of 1.052 ns, because the locked clock entry binds it;
-  the limits were used unchanged.
+- The 950 MHz clock is met with little in hand: +4.1 ps setup in the slice and
+  +3.1 ps at the top. The revisions carry the base's 34.5 ps of setup
+  uncertainty, 2.9 ps more than 3% of 1.052 ns, because the locked clock entry
+  binds it; the limits were used unchanged.
 - Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
   input ports, with a minimum input delay of 0; +13.4 ps in flat timing) and
   +13.5 ps at the top.
+- The test round covers the slice only, and no functional ECO with spare
+  cells, no metal-only change and no hold repair. An ECO route that stops on a
+  pin it cannot reach has no recovery in the round code. Nets routed again by
+  the test are judged by the router's DRC count and the antenna check, not by
+  a sign-off run.
 - The register files have typical-only timing views, so every figure through
   them is an estimate.
 - The top's LEF cannot express the keep-out as a notch, because the kit's
@@ -142,15 +143,15 @@ sign-off run): the sign-off command on the slice and the top of each revision,
 flat timing across the hierarchy (`make flat-timing`), the routed floorplan
 targets (`make check-routed`), the scan shift and four-state reset simulations
 of the routed netlists, and for the 900 MHz and 950 MHz revisions
-(`eco/eco.mk`) their databases, the comparison with the base
+(`eco/eco.mk`) the shared ECO database, the comparison with the base
 (`make check-frozen`, `check-frozen-950`) and the netlist proofs against the
-base (`make equiv-eco`, `equiv-eco-950`), and last the check of the top's
-views. A failing step is recorded in `build/signoff_steps` and the others
+base (`make equiv-eco`, `equiv-eco-950`), the test round of the ECO code
+(`make eco-round-test`), and last the check of the top's views. A failing step is recorded in `build/signoff_steps` and the others
 still run. `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`
 then gathers the hand-off views.
 
 Other targets: `make base-classes` (worst paths by class at 870 MHz),
-`make eco-slice-950 eco-top-950` (the 950 MHz rounds), `make eco-pictures`,
+`make eco-slice-950 eco-top-950` (the rounds of the ECO database), `make eco-round-test`, `make eco-pictures`,
 `make top-views`,
 `make synth-slice synth-top`, `make place-slice place-top`,
 `make route-slice slice-views route-top gds`, `make equiv-slice`, `make slvt`,
@@ -172,7 +173,7 @@ in `tools/README.rst`, with their versions and the step each one runs.
 | `rtl/` | RTL, one module per file |
 | `models/` | register-file models |
 | `tb/` | reference model and testbenches |
-| `tests/` | reset and scan shift benches |
+| `tests/` | reset and scan shift benches, the test round of the ECO code |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, placement and check scripts |
 | `tools/` | make includes and scripts that hold the tools' commands |
