@@ -1,7 +1,7 @@
 # PLACE-AND-ROUTE TOOL
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
-PNR_FILES := $(wildcard flow/common/*.tcl)
+PNR_FILES := $(wildcard flow/common/*.tcl) flow/common/spares.tsv
 PNR_SETTINGS := $(PNR_VERSION) $(DONT_USE)
 PICTURE_TOOL := openroad
 

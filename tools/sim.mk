@@ -89,7 +89,7 @@ reset-x-placed: $(SLICE_PLACED_NETLIST) $(TOP_PLACED_NETLIST) $(CELL_MODELS)
 SCAN_SHIFT := $(BUILD)/scan_shift
 SCAN_SHIFT_BENCH := tests/scan_shift/scan_shift_check.sv
 SCAN_SLICES := 8
-count_scan_flops = grep -cE '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(1)
+count_scan_flops = grep -E '^ *SDF[A-Za-z0-9]*_ASAP7_75t_' $(1) | grep -cv ' spare_'
 
 $(SCAN_SHIFT)/afd_slice_chains.f: $(SLICE_PLACED_NETLIST) $(SLICE_SCAN_ORDER)
 	@mkdir -p $(@D)
