@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 source eco/classes.tcl
 
 # OPEN
@@ -26,6 +27,7 @@ proc open_round {design {lefs {}} {blocks {}}} {
   set ::round_changes {}
   set ::round_pins [net_pins]
   set ::round_places [cell_places]
+  set ::round_spares [spare_state]
   set ::round_session 0
   set ::round_start_hold [worst_slack -min -scene FF]
   puts [format "round start: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene SS] $::round_start_hold]
@@ -391,6 +393,9 @@ proc finish_round {design} {
   global_connect
   check_placement
   check_supplies
+  if {[spare_state] ne $::round_spares} {
+    error "the round changed spare cells, which timing rounds leave alone"
+  }
 
   set file [open $reports/changes.tsv w]
   puts $file [join {change instance from to startpoint endpoint slack_before_ps slack_after_ps} \t]

@@ -444,14 +444,21 @@ foreach chain $chains {
   }
 }
 
-# Every flop is in exactly one chain, but for synchronizer first stages and
-# flops with an asynchronous reset, which the kit's scan flops cannot replace.
+# Every flop is in exactly one chain, but for synchronizer first stages,
+# flops with an asynchronous reset, which the kit's scan flops cannot replace,
+# and spare flops, whose clock is tied.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [name_of $inst]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* $name] && [regexp {^(DFF|SDF)} $master]} {
+    incr spare_flops
+    if {[dict exists $in_chain $name]} {
+      fault "spare flop $name is in a chain"
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {![dict exists $in_chain $name]} {
       fault "scan flop $name is in no chain"
@@ -463,7 +470,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "$level: [llength $chains] chains of $scan_flops scan flops, $plain_flops plain flops left out"
+puts "$level: [llength $chains] chains of $scan_flops scan flops, $plain_flops plain flops and $spare_flops spare flops left out"
 
 # ROUTING LAYERS
 set signal_top 0

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 open_stage afd_slice place {SS FF}
 read_sdc_strict $::env(SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,6 +20,7 @@ set skew_target 30
 set macro_clocks [detach_macro_clocks {rclk wclk}]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew $skew_target -apply_ndr root_only
+protect_spare_flops
 attach_macro_clocks $macro_clocks BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 
@@ -39,7 +41,8 @@ check_placement
 
 # CHECKS
 estimate_parasitics -placement
-run_checks [list {check_supplies} [list check_tree clk SS $insertion_target $skew_target]]
+run_checks [list {check_supplies} [list check_tree clk SS $insertion_target $skew_target] \
+  [list check_spares $::env(RESULTS)/global/spares.tsv]]
 save_stage cts
 
 # REPORTS

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 open_stage afd_slice route {SS FF}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
@@ -10,7 +11,7 @@ read_sdc_strict $::env(SDC)
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
-check_supplies
+run_checks [list check_supplies [list check_spares $::env(RESULTS)/global/spares.tsv]]
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

@@ -19,7 +19,26 @@ set order $::env(RESULTS)/global/scan_chains.txt
 file delete $order
 stitch_scan_chains clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}} $order
 
+# SPARES
+# A cluster beside each sketch row's update loop, at the hash registers, at
+# the multiply and compare, at the fair-share scaling, and beside the port
+# registers at the south (descriptors and decisions) and north (tables and
+# control) edges. More clusters follow until every logic cell is within 28 um
+# of a target, 2 um inside the reach of 30 um, which leaves room for a
+# cluster's own spread.
+set targets {}
+for {set row 0} {$row < 5} {incr row} {
+  set loop [lmap register {forward* stored* units* pick_* lanes* own*} {string cat u_row?$row?.u_sketch. $register}]
+  lappend targets row$row {*}[register_centre $loop]
+}
+lappend targets hash {*}[register_centre {u_row?*?.u_sketch.index2*}]
+lappend targets multiply {*}[register_centre {u_decide.*}]
+lappend targets share {*}[register_centre {u_share.*}]
+lappend targets south {*}[register_centre {u_input.* u_output.dec_*}]
+lappend targets north {*}[register_centre {u_tables.* u_output.ctl_*}]
+insert_spares [cover_logic $targets 28] $::env(RESULTS)/global/spares.tsv
+
 # CHECKS
-run_checks {check_macros check_constraints {check_supplies 0}}
+run_checks [list check_macros check_constraints {check_supplies 0} [list check_spares $::env(RESULTS)/global/spares.tsv]]
 
 save_stage global

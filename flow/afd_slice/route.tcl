@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 open_stage afd_slice cts {SS FF}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
@@ -33,4 +34,5 @@ write_db $reports/afd_slice_global.odb
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
+check_spares $::env(RESULTS)/global/spares.tsv
 save_stage route

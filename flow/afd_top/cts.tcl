@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source flow/common/spares.tcl
 open_stage afd_top place {SS FF} [list $::env(SLICE_LEF)] [list $::env(SLICE_LIBS)]
 read_sdc_strict $::env(SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,6 +20,7 @@ detailed_placement
 set skew_target 30
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew $skew_target -apply_ndr root_only
+protect_spare_flops
 estimate_parasitics -placement
 
 # Port budgets now count from the registers' mean clock arrival.
@@ -72,7 +74,8 @@ run_checks [list {check_supplies} \
     set mean [check_tree clk SS 1000 $limit]
     check_block_balance clk SS afd_slice $insertion $mean $limit
   }} $slice_insertion $skew_target] \
-  [list check_tree hclk SS 1000 $skew_target]]
+  [list check_tree hclk SS 1000 $skew_target] \
+  [list check_spares $::env(RESULTS)/global/spares.tsv]]
 save_stage cts
 
 # REPORTS

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
-check_supplies
+run_checks [list check_supplies [list check_spares $::env(RESULTS)/global/spares.tsv]]
 save_stage place
 
 # REPORTS

@@ -61,11 +61,12 @@ proc detach_macro_clocks {pins} {
   return $detached
 }
 
+# Spare flip-flops have their clock pins on a tie cell, which is no leaf.
 proc leaf_clock_buffers {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
