@@ -183,6 +183,7 @@ $(SLVT_OVER_LIMIT):
 
 # CHECKS OF THE ROUTED LEVELS
 include scripts/checks.mk
+include scripts/spares.mk
 
 # ROUTED NETLISTS
 SLICE_FINAL_NETLIST := $(BUILD)/afd_slice/final/afd_slice.v
@@ -229,6 +230,8 @@ ci:
 	$(MAKE) early-top
 	$(MAKE) check-floorplan check-floorplan-bad check-flow-bad slvt
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
+	$(MAKE) check-spares-placed
+	$(MAKE) check-spares-bad SPARES_BAD_DEF=$(SLICE_PLACED_DEF)
 
 # Every level to GDS first. Then each sign-off run and each check of make
 # signoff is a step of its own, and steps run side by side where their inputs
@@ -266,7 +269,7 @@ step-base-top: step-base-slice
 step-base-flat: step-base-top
 	@$(call signoff_step,base-flat,$(MAKE) flat-timing)
 step-base-routed: step-base-top
-	@$(call signoff_step,base-routed,$(MAKE) check-routed)
+	@$(call signoff_step,base-routed,$(MAKE) check-routed check-spares check-spares-bad)
 step-base-simulations:
 	@$(call signoff_step,base-simulations,$(routed_simulations))
 
@@ -281,7 +284,7 @@ step-$(1)-top: step-$(1)-database
 step-$(1)-flat: step-$(1)-top
 	@$$(call signoff_step,$(1)-flat,$$(MAKE) flat-timing-eco$(2))
 step-$(1)-routed: step-$(1)-top
-	@$$(call signoff_step,$(1)-routed,$$(MAKE) check-routed-eco$(2))
+	@$$(call signoff_step,$(1)-routed,$$(MAKE) check-routed-eco$(2) check-spares-eco$(2))
 step-$(1)-simulations: step-$(1)-top
 	@$$(call signoff_step,$(1)-simulations,$$(MAKE) routed-simulations-eco$(2))
 step-$(1)-frozen: step-$(1)-top

@@ -215,7 +215,7 @@ $(1)_TOP_GDS := $$($(1)_TOP_RESULTS)/final/afd_top.gds
 $(1)_TOP_NETLIST := $$($(1)_TOP_RESULTS)/final/afd_top.v
 
 # TARGETS
-.PHONY: eco$(6) eco-slice$(6) eco-top$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) routed-simulations-eco$(6)
+.PHONY: eco$(6) eco-slice$(6) eco-top$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) check-spares-eco$(6) routed-simulations-eco$(6)
 
 eco-slice$(6): $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS) $$($(1)_afd_slice_ROUND_OUTPUTS)
 
@@ -247,6 +247,10 @@ flat-timing-eco$(6):
 
 check-routed-eco$(6):
 	@$$(MAKE) --no-print-directory check-routed CHECKS=$(2)/checks \
+		SLICE_ROUTED_DEF=$$($(1)_SLICE_DEF) TOP_ROUTED_DEF=$$($(1)_TOP_DEF) SLICE_LEF=$$($(1)_SLICE_LEF)
+
+check-spares-eco$(6):
+	@$$(MAKE) --no-print-directory check-spares SPARES=$(2)/spares \
 		SLICE_ROUTED_DEF=$$($(1)_SLICE_DEF) TOP_ROUTED_DEF=$$($(1)_TOP_DEF) SLICE_LEF=$$($(1)_SLICE_LEF)
 
 routed-simulations-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST)

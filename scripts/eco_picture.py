@@ -4,17 +4,22 @@ import pya
 
 # klayout -zz -rd layout_gds=GDS -rd layout_def=DEF -rd changes="TSV ..."
 #   -rd width=PIXELS -rd out=PNG -r eco_picture.py
+# marks the instances that the lists name.
 CELL_ROW = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
-# CHANGED INSTANCES
+# MARKED INSTANCES
+# Each list is a table whose header, after any comment lines, has a column
+# named instance.
 names = set()
 for path in changes.split():
     with open(path) as stream:
-        next(stream)
-        for line in stream:
-            names.add(line.split("\t")[1])
+        rows = [line.rstrip("\n").split("\t") for line in stream if not line.startswith("#")]
+    if not rows or "instance" not in rows[0]:
+        raise SystemExit(f"picture: {path} has no instance column")
+    column = rows[0].index("instance")
+    names.update(row[column] for row in rows[1:])
 if not names:
-    raise SystemExit("picture: no changed instance listed")
+    raise SystemExit("picture: no instance listed")
 
 places = {}
 units = None
@@ -27,10 +32,10 @@ with open(layout_def) as stream:
             places[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
 missing = names - set(places)
 if missing:
-    raise SystemExit(f"picture: {len(missing)} changed instances not in {layout_def}, first {sorted(missing)[0]}")
+    raise SystemExit(f"picture: {len(missing)} listed instances not in {layout_def}, first {sorted(missing)[0]}")
 
 # MARKERS
-# Each changed cell is marked by a square 3 um wide on a layer of its own,
+# Each listed cell is marked by a square 3 um wide on a layer of its own,
 # since a cell is a few pixels at this scale.
 layout = pya.Layout()
 layout.read(layout_gds)
@@ -60,4 +65,4 @@ for layer in view.each_layer():
 box = top.dbbox().enlarged(2, 2)
 height = int(int(width) * box.height() / box.width())
 view.save_image_with_options(out, int(width), height, 0, 1, 0, box, False)
-print(f"picture: {len(places)} changed instances marked in {out}")
+print(f"picture: {len(places)} instances marked in {out}")

@@ -6,6 +6,7 @@
 # each clock lie in a folder of their own. The manifest lists every file with
 # its checksum and the run that made it. Parasitics come from the sign-off's
 # extraction, and each mode's constraints as the sign-off read them at SS.
+# Each database carries the list of its spare cells that the spare check wrote.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
@@ -25,6 +26,10 @@ handoff_database = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 	for corner in SS TT FF; do \
 		$(call handoff_put,$(HANDOFF)/$(1)/$(2),$(BUILD)/signoff/$(4)/parasitics/$$corner.spef,$(2)_$$corner.spef,sign-off run $(4)$(comma) $(call handoff_verdict,$(4))) || exit 1; \
 	done
+
+# $(call handoff_spares,DATABASE,LEVEL,SPARES_DIR)
+handoff_spares = grep -q '^check_spares: pass' $(3)/$(2).rpt 2>/dev/null || { echo "handoff: no passing spare check of $(2) in $(3)"; exit 1; }; \
+	$(call handoff_put,$(HANDOFF)/$(1)/$(2),$(3)/$(2).tsv,$(2)_spares.tsv,spare check $(3)/$(2).rpt)
 
 # $(call handoff_views,DIR,LEVEL,SIGNOFF_NAME,VIEWS_DIR)
 handoff_views = mkdir -p $(HANDOFF)/$(1) && \
@@ -50,15 +55,19 @@ handoff:
 	@mkdir -p $(HANDOFF)
 	@printf 'file\tsha256 (first 16)\tmade by\n' > $(HANDOFF)/manifest.tsv
 	@$(call handoff_database,base,afd_slice,$(SLICE_PNR)/final,afd_slice)
+	@$(call handoff_spares,base,afd_slice,$(SPARES))
 	@$(call handoff_views,base/afd_slice,afd_slice,afd_slice,$(SLICE_VIEWS))
 	@$(call handoff_database,base,afd_top,$(TOP_PNR)/final,afd_top)
+	@$(call handoff_spares,base,afd_top,$(SPARES))
 	@$(call handoff_views,base/afd_top,afd_top,afd_top,$(TOP_VIEWS))
 	@$(call handoff_same_parasitics,afd_slice_950,afd_slice_eco)
 	@$(call handoff_same_parasitics,afd_top_950,afd_top_eco)
 	@$(call handoff_database,eco,afd_slice,$(ECO950_SLICE),afd_slice_950)
+	@$(call handoff_spares,eco,afd_slice,$(ECO950)/spares)
 	@$(call handoff_views,eco/afd_slice/900mhz,afd_slice,afd_slice_eco,$(ECO_SLICE_VIEWS))
 	@$(call handoff_views,eco/afd_slice/950mhz,afd_slice,afd_slice_950,$(ECO950_SLICE_VIEWS))
 	@$(call handoff_database,eco,afd_top,$(ECO950_TOP),afd_top_950)
+	@$(call handoff_spares,eco,afd_top,$(ECO950)/spares)
 	@$(call handoff_views,eco/afd_top/900mhz,afd_top,afd_top_eco,$(ECO_TOP_VIEW_DIR))
 	@$(call handoff_views,eco/afd_top/950mhz,afd_top,afd_top_950,$(ECO950_TOP_VIEW_DIR))
 	@printf 'commit\t%s%s\n' "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/manifest.tsv
