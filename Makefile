@@ -220,7 +220,7 @@ early-top: $(TOP_PLACED_DEF)
 
 # The continuous-integration run: bench with mutants and coverage, the slice through placement
 # and the proof of its netlist, the early checks of both levels, the floorplan,
-# SLVT, reset and scan checks, and the runs that show those checks refusing bad
+# SLVT, reset, scan and spare checks, and the runs that show those checks refusing bad
 # inputs.
 ci:
 	$(MAKE) bench

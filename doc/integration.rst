@@ -133,6 +133,23 @@ Physical
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
   ``test_mode`` high. In functional mode both are held low.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for a functional fix in metal and
+vias alone (the specification's Spare cells section gives the mix and the
+reach). The hand-off lists them per database in ``LEVEL_spares.tsv``, one line
+a cell with its instance, master, kind, cluster, lower-left corner in um and
+orientation. A fix script takes the nearest spare of the kind it needs to the
+net it changes, moves the spare's inputs off ``spare_CLUSTER_low`` onto its
+new nets, connects its output, and routes only those nets in an incremental
+session with every other wire held, as the ECO rounds do. A spare whose
+inputs all sit on its cluster's tie net is unused. A spare flip-flop's clock
+pin goes to a leaf net of the clock it joins, and its scan enable stays tied
+low unless the fix also stitches it into a chain. The spares are in no chain
+and no clock tree, and their outputs are open, so the scan, timing and power
+figures hold with them in.
+
 Hand-off views
 --------------
 

@@ -554,6 +554,127 @@ the controller above slices 3 and 4, where its paths to the bus channel are
 shortest. These figures are from the placements at ROWS = 5 recorded with the
 runs.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+functional fix after tape-out of the base layers can be made in metal and vias
+alone. Every cluster holds the same mix. The logic spares are LVT, the flavour
+that timing repair used most, because a metal-only fix cannot change a cell's
+threshold voltage later. The flip-flops are the design's own register kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - ``inv_small``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - invert a signal, or the select of the mux below
+   * - ``inv_large``
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - invert onto a heavy load
+   * - ``buf_small``, ``buf_large``
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_L``
+     - 1 each
+     - add delay for hold, or split a long or loaded net
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - gate a signal with an enable or a condition, in both polarities
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - add a term to an existing condition in one stage
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - correct a compare or parity bit, or invert under a condition
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 mux with an ``inv_small`` on the select, since the kit has no mux
+       cell
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - a new constant, such as a changed reset value or a disabled feature
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - three register bits (a small field, or a state bit and two flags) in
+       either clock domain, since a fix wires the clock pin to a leaf net of
+       ``clk`` or ``hclk``
+
+A cluster is these 19 cells and its own ``TIELOx1_ASAP7_75t_L``
+(``spare_CLUSTER_tie``), which holds every spare input low through the net
+``spare_CLUSTER_low``. Spare outputs are open. The spare flip-flops therefore
+have their clock, data, scan input and scan enable tied low, so they are in no
+clock tree and no scan chain. Every spare is named
+``spare_CLUSTER_KIND_N``.
+
+Clusters are placed by query once the first global placement has spread the
+cells. In the slice, one cluster stands at the centre of each sketch row's loop
+registers (the forwarding, stored-count and unit registers of ``u_row[r]``), one
+at the hash result registers, one at the multiply and compare (``u_decide``),
+one at the fair-share scaling (``u_share``), one at the descriptor and decision
+port registers and one at the table and control port registers. At the top, one
+stands at the controller's PI step and one at its sweep and timer, one at the
+AHB-Lite registers, one at each crossing, one in the bus channel over each
+slice and one under each slice's stretch of the south edge, where its port
+buffers stand. More clusters are then added until every logic cell, port and
+macro input pin is within 2 um less than the reach of a cluster, because the
+port and hold buffers of later steps stand beside those pins. Each such cluster
+takes the centre of the cells it is added for.
+
+The reach rule is a Manhattan distance from the centre of every logic cell to
+the centre of the nearest spare of each kind: 30 um in the slice and 50 um at
+the top. A fix that wires a spare 30 um away adds up to 60 um of M2 and M3 to
+its path, which at the flow's signal estimate (32 ohm and 0.173 fF per um) is
+about 10 ps of wire delay and 10 fF of load. That fits the slice's paths with
+20 ps to spare at 1.052 ns, and the mean distance is a third of the limit. At
+the top, 50 um costs about 28 ps, and the top's logic is not where its
+critical paths are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters (data flow and reach)
+     - spare cells
+     - share of the instances
+     - largest reach
+     - mean reach
+   * - slice
+     - 17 (10 and 7)
+     - 340
+     - 2.61% of 13,029
+     - 26.6 um
+     - 10.6 to 10.9 um
+   * - top
+     - 28 (21 and 7)
+     - 560
+     - 2.56% of 21,899
+     - 44.3 um
+     - 16.6 to 17.2 um
+
+The share follows from the reach: a cluster covers a diamond of 28 um radius,
+and the slice's logic is a column about 31 um wide and 200 um tall beside
+macro pins on both sides, which takes 17 clusters. The reach at the top adds
+seven clusters along the north edge for the AHB port buffers. The spares add
+45.1 um2 to the slice, whose utilization goes from 54.0% to 54.4%.
+
+Spares are inserted as fixed cells with dont_touch, so that no later step
+sizes, buffers, moves or removes them. The flip-flops get dont_touch only once
+the clock tree is built, because the tree builder stops on a dont_touch
+flip-flop. The tie nets have dont_touch too, so that repair does not split
+their fanout. Each stage of the flow fails if a spare has changed, and an ECO
+round fails if it changed one.
+
 Power and clock
 ---------------
 
