@@ -64,7 +64,7 @@ foreach {run label} {func "" shift " (shift)"} {
   }
 }
 puts [format "worst over both modes and corners: setup %.1f (TNS at SS %.1f, %d failing endpoints), hold %.1f" $worst_setup $total $failing $worst_hold]
-puts [format "instances without fillers and tap cells: %d, of which 4%% is %d" $counted [expr {int(0.04 * $counted)}]]
+puts [format "instances without fillers, tap cells and spares: %d, of which 4%% is %d" $counted [expr {int(0.04 * $counted)}]]
 if {$worst_setup >= 0 && $worst_hold >= 0} {
   puts "$design $round meets $target"
 } else {

@@ -86,15 +86,16 @@ foreach row [lsort -index 1 [lsort -index 0 $rows]] {
 close $file
 
 # CHANGEABLE INSTANCES
-# The budget of the ECO counts every instance but fillers and tap cells, so
-# the register files and, at the top, the slices are in it.
+# The budget of the ECO counts every instance but fillers, tap cells and
+# spares, so the register files and, at the top, the slices are in it. Spares
+# are left out because no timing round may change them.
 set counted 0
 foreach inst [get_cells *] {
-  if {![regexp {^(FILLER|TAPCELL)} [get_property $inst ref_name]]} {
+  if {![regexp {^(FILLER|TAPCELL)} [get_property $inst ref_name]] && ![string match spare_* [get_full_name $inst]]} {
     incr counted
   }
 }
 set file [open $reports/instances.txt w]
-puts $file "$design $counted instances without fillers and tap cells"
+puts $file "$design $counted instances without fillers, tap cells and spares"
 close $file
 puts "timing report $design $mode $corner: [llength $rows] classes, $unannotated drivers without parasitics, $counted instances"

@@ -81,12 +81,22 @@ if {$base_grid ne $eco_grid} {
 }
 
 # CHANGED INSTANCES
-# Against the base's instances without fillers and tap cells. An instance
-# that is both resized and moved counts once in the distinct count.
+# Against the base's instances without fillers, tap cells and spares. An
+# instance that is both resized and moved counts once in the distinct count.
+# Spares must be as the base has them.
 set added 0
 set resized 0
 set moved 0
 set distinct 0
+dict for {name cell} $base_cells {
+  if {[string match spare_* $name]} {
+    if {![dict exists $eco_cells $name] || [dict get $eco_cells $name] ne $cell} {
+      lappend faults "spare $name was changed or removed"
+    }
+    dict unset base_cells $name
+    dict unset eco_cells $name
+  }
+}
 dict for {name cell} $eco_cells {
   if {![dict exists $base_cells $name]} {
     incr added
@@ -119,6 +129,6 @@ if {[llength $faults]} {
   puts "check_frozen: $level fails"
   exit 1
 }
-puts [format "%s: of %d instances without fillers and tap cells, %d added, %d resized, %d moved, %d distinct (%.2f%% of the base, 4%% is %d)" \
+puts [format "%s: of %d instances without fillers, tap cells and spares, %d added, %d resized, %d moved, %d distinct (%.2f%% of the base, 4%% is %d)" \
   $level $counted $added $resized $moved $distinct [expr {100.0 * $distinct / $counted}] $budget]
 puts "check_frozen: $level passes, [dict size $base_macros] macros and [llength $base_grid] power grid lines are unchanged"

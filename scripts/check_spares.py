@@ -138,9 +138,13 @@ def main():
         if master != expected:
             faults.append("%s is a %s, not a %s" % (name, master, expected))
 
+    # A cluster without a register in reach has no flip-flops.
+    logic_only = sorted(cluster for cluster, kinds in clusters.items() if "flop" not in kinds)
     for cluster, kinds in sorted(clusters.items()):
         wanted = dict((kind, count) for kind, (master, count) in mix.items())
         wanted["tie"] = 1
+        if cluster in logic_only:
+            del wanted["flop"]
         for kind in sorted(set(wanted) | set(kinds)):
             if len(kinds.get(kind, [])) != wanted.get(kind, 0):
                 faults.append("cluster %s has %d %s, not %d" % (cluster, len(kinds.get(kind, [])), kind, wanted.get(kind, 0)))
@@ -203,9 +207,14 @@ def main():
             width, height = height, width
         return x / float(units) + width / 2, y / float(units) + height / 2
 
-    points = [centre(name) for name in logic]
-    lines.append("reach: largest and mean Manhattan distance from a logic cell to the nearest spare of each kind, limit %.1f um" % args.reach)
+    # Flip-flop spares are measured from the registers, the other kinds from
+    # every logic cell.
+    registers = [name for name in logic if re.match(r"(SDF|DFF)", components[name][0])]
+    lines.append("reach: largest and mean Manhattan distance to the nearest spare of each kind, limit %.1f um" % args.reach)
+    if logic_only:
+        lines.append("clusters without flip-flops, having no register in reach: %s" % " ".join(logic_only))
     for kind in list(mix):
+        sources = registers if kind == "flop" else logic
         places = [centre(name) for kinds in clusters.values() for name in kinds.get(kind, [])]
         if not places:
             faults.append("no spare of kind %s" % kind)
@@ -213,17 +222,73 @@ def main():
         worst = 0.0
         worst_cell = None
         total = 0.0
-        for name, (x, y) in zip(logic, points):
+        for name in sources:
+            x, y = centre(name)
             distance = min(abs(x - sx) + abs(y - sy) for sx, sy in places)
             total += distance
             if distance > worst:
                 worst = distance
                 worst_cell = name
-        mean = total / len(points)
+        mean = total / len(sources)
         verdict = "pass" if worst <= args.reach else "FAIL"
-        lines.append("  %-10s %3d spares, largest %5.1f um (%s), mean %5.1f um  %s" % (kind, len(places), worst, worst_cell, mean, verdict))
+        lines.append("  %-10s %3d spares, from %5d %s, largest %5.1f um (%s), mean %5.1f um  %s" % (
+            kind, len(places), len(sources), "registers" if kind == "flop" else "cells", worst, worst_cell, mean, verdict))
         if worst > args.reach:
             faults.append("%s is %.1f um from the nearest %s spare" % (worst_cell, worst, kind))
+
+    # CLOCKS FOR THE SPARE FLIP-FLOPS
+    # Each register's clock is traced from its CLK pin through buffers and
+    # inverters to a port. A register behind a clock gate is gated. Every
+    # spare flip-flop needs an ungated register within reach, whose leaf net
+    # it can join.
+    drivers = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                drivers.setdefault(net, ("PIN", pin))
+            elif inst in components and pin in masters[components[inst][0]]["outputs"]:
+                drivers[net] = (inst, pin)
+
+    def clock_of(register):
+        net = pins.get((register, "CLK"))
+        gated = False
+        for step in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return None, gated
+            if driver[0] == "PIN":
+                return driver[1], gated
+            master = components[driver[0]][0]
+            if master.startswith("ICG"):
+                gated = True
+                net = pins.get((driver[0], "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
+                net = pins.get((driver[0], "A"))
+            else:
+                return None, gated
+        return None, gated
+
+    clocks = {}
+    for name in registers:
+        clock, gated = clock_of(name)
+        if clock is None:
+            faults.append("the clock of register %s cannot be traced to a port" % name)
+        elif not gated:
+            clocks.setdefault(clock, []).append(centre(name))
+    spare_flops = [name for kinds in clusters.values() for name in kinds.get("flop", [])]
+    for clock in sorted(clocks):
+        within = 0
+        for name in spare_flops:
+            x, y = centre(name)
+            if min(abs(x - rx) + abs(y - ry) for rx, ry in clocks[clock]) <= args.reach:
+                within += 1
+        lines.append("clock %s: %d of %d spare flip-flops have an ungated register of it within reach (%d registers)" % (
+            clock, within, len(spare_flops), len(clocks[clock])))
+    for name in spare_flops:
+        x, y = centre(name)
+        nearest = min((abs(x - rx) + abs(y - ry) for places in clocks.values() for rx, ry in places), default=None)
+        if nearest is None or nearest > args.reach:
+            faults.append("spare flip-flop %s has no ungated register within reach" % name)
 
     # LIST
     with open(args.list, "w") as out:

@@ -36,7 +36,7 @@ lappend targets multiply {*}[register_centre {u_decide.*}]
 lappend targets share {*}[register_centre {u_share.*}]
 lappend targets south {*}[register_centre {u_input.* u_output.dec_*}]
 lappend targets north {*}[register_centre {u_tables.* u_output.ctl_*}]
-insert_spares [cover_logic $targets 28] $::env(RESULTS)/global/spares.tsv
+insert_spares [cover_logic $targets 28] 30 $::env(RESULTS)/global/spares.tsv
 
 # CHECKS
 run_checks [list check_macros check_constraints {check_supplies 0} [list check_spares $::env(RESULTS)/global/spares.tsv]]

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     lappend targets south$pipe $x [expr {[$box yMin] / double($units) - 4.32}]
   }
 }
-insert_spares [cover_logic $targets 48] $::env(RESULTS)/global/spares.tsv
+insert_spares [cover_logic $targets 48] 50 $::env(RESULTS)/global/spares.tsv
 
 # CHECKS
 run_checks [list check_macros check_constraints {check_supplies 0} [list check_spares $::env(RESULTS)/global/spares.tsv]]

@@ -139,20 +139,49 @@ proc cover_logic {targets reach} {
 
 # INSERTION
 # Each cluster starts on its target and is then legalized with the rest of
-# the design, after which its cells are fixed. Flip-flops get dont_touch only
-# once the clock tree is built, because the tree builder stops on one.
-proc insert_spares {targets list_file} {
+# the design, after which its cells are fixed. A cluster gets its flip-flops
+# only where a register with an ungated clock lies within the reach of its
+# target, less 2 um, because a spare flip-flop takes its clock from such a
+# register's leaf net. Flip-flops get dont_touch only once the clock tree is
+# built, because the tree builder stops on one.
+proc insert_spares {targets reach list_file} {
   global spare_tie_master
   set block [ord::get_db_block]
   set db [ord::get_db]
   set units [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [is_spare $inst]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend registers {*}[inst_centre $inst]
+  }
   set spares {}
+  set logic_only {}
   foreach {cluster x y} $targets {
+    set clocked 0
+    foreach {register_x register_y} $registers {
+      if {abs($register_x - $x) + abs($register_y - $y) <= $reach - 2} {
+        set clocked 1
+        break
+      }
+    }
+    if {!$clocked} {
+      lappend logic_only $cluster
+    }
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_${cluster}_tie]
     set low [odb::dbNet_create $block spare_${cluster}_low]
     [$tie findITerm L] connect $low
     set cluster_cells [list $tie]
     foreach {kind master count} [spare_mix] {
+      if {$kind eq "flop" && !$clocked} {
+        continue
+      }
       for {set n 0} {$n < $count} {incr n} {
         set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_${kind}_$n]
         foreach iterm [$inst getITerms] {
@@ -183,7 +212,7 @@ proc insert_spares {targets list_file} {
     puts $file [join [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] \t]
   }
   close $file
-  puts "spares: [llength $spares] cells in [expr {[llength $targets] / 3}] clusters"
+  puts "spares: [llength $spares] cells in [expr {[llength $targets] / 3}] clusters, [llength $logic_only] without flip-flops: [join $logic_only { }]"
 }
 
 proc protect_spare_flops {} {

@@ -184,7 +184,7 @@ verdict proof [string match "passes*" $proof] $proof
 
 # COUNTS OF CHANGED INSTANCES
 set frozen [read_text $frozen_log]
-if {![regexp {of (\d+) instances without fillers and tap cells, (\d+) added, (\d+) resized, (\d+) moved, (\d+) distinct} $frozen -> counted frozen_added frozen_resized frozen_moved distinct]} {
+if {![regexp {of (\d+) instances without fillers, tap cells and spares, (\d+) added, (\d+) resized, (\d+) moved, (\d+) distinct} $frozen -> counted frozen_added frozen_resized frozen_moved distinct]} {
   verdict "changed instances" 0 "no counts in $frozen_log: [string range [string trim $frozen] 0 300]"
 } elseif {![regexp {legalization: (\d+) changed cells placed, (\d+) cells of the start moved} $log -> placed legalized]} {
   verdict "changed instances" 0 "no legalization line in the round's log"
