@@ -149,3 +149,72 @@ Second review
      - Epoch and fraction change in one broadcast cycle and each descriptor
        carries both from its cycle 0.
      - slice ``boundary``
+
+Spare cells
+-----------
+
+The spare plan (the specification's Spare cells section) changed the floorplan
+after the RTL freeze, so it was read in the same way before the databases of
+release 2.0 were signed off. Six cases were shown against the first layouts
+with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The reach was justified as 10 ps of wire delay for 30 um, half of the
+       wire's RC. Timed with the x1 cells that drive the wire, a spare NAND2
+       with 30 um a side costs about 120 ps at SS, and at 1.052 ns the
+       multiply and compare and the PI step have a few ps.
+     - high
+     - The specification gives the cost of a fix against the wire length from
+       a timed stage and names the paths on which a fix costs clock
+       frequency. The reach stays at 30 and 50 um.
+     - ``make spare-stage`` (124.6 ps at 30 um, ``runs/spares.rst``)
+   * - S2
+     - At the top, the south-edge and channel clusters held flip-flops with no
+       register clock within 50 um (``south7`` 338 um from the nearest
+       ``clk`` leaf of a register), and the only nearby clock wire fed the
+       slices' clock pins, up to 230 ps early.
+     - high
+     - A cluster gets flip-flops only where a register with an ungated clock
+       is within reach. The spare check traces each register's clock and fails
+       a spare flip-flop without an ungated register in reach.
+     - ``make check-spares`` (top: 11 of 28 clusters with flip-flops, 33 of 33
+       near an ungated ``clk`` register, 21 near ``hclk``)
+   * - S3
+     - The check bounds only the nearest spare of each kind, so a fix that
+       needs a fourth flip-flop or a second cluster's gates can be 38 to
+       40 um from it (``u_input.drop_enable``: ``fill1`` at 9.8 um, ``row4``
+       at 38.1 um).
+     - medium
+     - The specification plans a fix to fit one cluster and says how far the
+       second one can be.
+     - stated limit, no test
+   * - S4
+     - The 4% ECO budget counted the spares, which no round may change, while
+       the spare share left them out.
+     - low
+     - The ECO budget and the frozen comparison leave the spares out, and
+       the comparison fails on a changed spare.
+     - ``make check-frozen``, ``check-frozen-950``, the rounds' reports
+   * - S5
+     - The count was derived as what a 31 um column needs, which would be
+       eight clusters, not the 17 placed.
+     - low
+     - The specification derives the count from the data-flow clusters and
+       those the reach adds at the pin edges and corners.
+     - ``make check-spares``
+   * - S6
+     - The fix procedure said nothing of how a metal-only fix is proved to
+       keep the base layers or to match the changed RTL.
+     - low
+     - The integration notes describe the fix as an ECO with its patch, its
+       sign-off configuration with ``base_layers`` frozen and its proof.
+     - none until the first fix

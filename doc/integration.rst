@@ -145,10 +145,21 @@ net it changes, moves the spare's inputs off ``spare_CLUSTER_low`` onto its
 new nets, connects its output, and routes only those nets in an incremental
 session with every other wire held, as the ECO rounds do. A spare whose
 inputs all sit on its cluster's tie net is unused. A spare flip-flop's clock
-pin goes to a leaf net of the clock it joins, and its scan enable stays tied
-low unless the fix also stitches it into a chain. The spares are in no chain
-and no clock tree, and their outputs are open, so the scan, timing and power
-figures hold with them in.
+pin goes to the leaf net of an ungated register beside it, never to a branch
+that feeds a slice's clock pin (which arrives up to 230 ps before the top's
+registers at SS) or to a leaf behind a clock gate. Its scan enable stays tied low
+unless the fix also stitches it into a chain, which changes the chain lengths
+below. The spares are in no chain and no clock tree, and their outputs are
+open, so the scan, timing and power figures hold with them in. The
+specification's Spare cells section gives the slack that a fix takes.
+
+A functional fix is an ECO like the timing rounds. The RTL change is a patch
+in ``eco/`` that make applies to a copy, the fix is a script on the routed
+database of the release it starts from, and it has a sign-off configuration
+of its own whose ``[frozen]`` table keeps the base layers (``base_layers``,
+the same cells in the same places, fill included) and names the metal and via
+layers that may change. The sign-off's equivalence check then proves the fixed
+netlist against the patched RTL's synthesis.
 
 Hand-off views
 --------------
@@ -181,6 +192,9 @@ timing and the check of the views below were made at one clock each.
    * - LEF, Liberty at SS, TT and FF
      - yes, written one corner a session
      - yes, written one corner a session, with the slices' views inside
+   * - spare cells (``LEVEL_spares.tsv``)
+     - from the spare check of the database
+     - from the spare check of the database, top level only
 
 The written SDC has the port delays resolved against a register's clock pin
 (``-reference_pin``), which keeps them at the mean clock arrival at every

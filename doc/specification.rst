@@ -606,16 +606,20 @@ threshold voltage later. The flip-flops are the design's own register kind.
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
      - 3
-     - three register bits (a small field, or a state bit and two flags) in
-       either clock domain, since a fix wires the clock pin to a leaf net of
-       ``clk`` or ``hclk``
+     - up to three register bits, clocked from the leaf net of a register
+       beside the cluster (``clk`` at every spare flip-flop, ``hclk`` also at
+       21 of the top's 33); the cell has only QN and no reset, so a bit with
+       a reset takes a gate of the cluster
 
 A cluster is these 19 cells and its own ``TIELOx1_ASAP7_75t_L``
 (``spare_CLUSTER_tie``), which holds every spare input low through the net
 ``spare_CLUSTER_low``. Spare outputs are open. The spare flip-flops therefore
 have their clock, data, scan input and scan enable tied low, so they are in no
-clock tree and no scan chain. Every spare is named
-``spare_CLUSTER_KIND_N``.
+clock tree and no scan chain. Every spare is named ``spare_CLUSTER_KIND_N``.
+A cluster gets its three flip-flops only where a register with an ungated
+clock lies within the reach (less 2 um) of its place, because a spare
+flip-flop must join the leaf net of such a register. Elsewhere the cluster
+holds the logic spares alone.
 
 Clusters are placed by query once the first global placement has spread the
 cells. In the slice, one cluster stands at the centre of each sketch row's loop
@@ -627,46 +631,73 @@ stands at the controller's PI step and one at its sweep and timer, one at the
 AHB-Lite registers, one at each crossing, one in the bus channel over each
 slice and one under each slice's stretch of the south edge, where its port
 buffers stand. More clusters are then added until every logic cell, port and
-macro input pin is within 2 um less than the reach of a cluster, because the
-port and hold buffers of later steps stand beside those pins. Each such cluster
+macro input pin is within the reach less 2 um of a cluster, because the port
+and hold buffers of later steps stand beside those pins. Each added cluster
 takes the centre of the cells it is added for.
 
 The reach rule is a Manhattan distance from the centre of every logic cell to
-the centre of the nearest spare of each kind: 30 um in the slice and 50 um at
-the top. A fix that wires a spare 30 um away adds up to 60 um of M2 and M3 to
-its path, which at the flow's signal estimate (32 ohm and 0.173 fF per um) is
-about 10 ps of wire delay and 10 fF of load. That fits the slice's paths with
-20 ps to spare at 1.052 ns, and the mean distance is a third of the limit. At
-the top, 50 um costs about 28 ps, and the top's logic is not where its
-critical paths are.
+the centre of the nearest spare of each kind, 30 um in the slice and 50 um at
+the top. For the flip-flops it is measured from every register, and every
+spare flip-flop must have an ungated register of some clock within the reach.
+The rule bounds the nearest spare of each kind only, so a fix is planned to
+fit one cluster: at most three register bits with the logic that the cluster
+holds, and fewer where each bit needs an enable or a reset. A second cluster can be up to about 40 um away in the slice.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - clusters (data flow and reach)
+     - clusters (data flow and reach, with flip-flops)
      - spare cells
      - share of the instances
      - largest reach
      - mean reach
    * - slice
-     - 17 (10 and 7)
+     - 17 (10 and 7, 17)
      - 340
      - 2.61% of 13,029
-     - 26.6 um
+     - 26.6 um (23.7 um for flip-flops)
      - 10.6 to 10.9 um
    * - top
-     - 28 (21 and 7)
-     - 560
-     - 2.56% of 21,899
-     - 44.3 um
-     - 16.6 to 17.2 um
+     - 28 (21 and 7, 11)
+     - 509
+     - 2.33% of 21,843
+     - 44.0 um (41.0 um for flip-flops)
+     - 16.6 to 17.0 um
 
-The share follows from the reach: a cluster covers a diamond of 28 um radius,
-and the slice's logic is a column about 31 um wide and 200 um tall beside
-macro pins on both sides, which takes 17 clusters. The reach at the top adds
-seven clusters along the north edge for the AHB port buffers. The spares add
-45.1 um2 to the slice, whose utilization goes from 54.0% to 54.4%.
+The count is the ten or 21 clusters of the data flow and those that the reach
+then adds: seven in the slice along the macros' pin edges and at its corners,
+and seven at the top along the north edge for the AHB-Lite port buffers. The
+spares add 45.1 um2 to the slice, whose utilization goes from 54.0% to 54.4%.
+The instance counts leave the spares out, here and in the ECO budget.
+
+A fix is not free. With a spare NAND2 put into a path of the design's most
+common next-state cell (an AO32 between two scan flip-flops), and a wire of the
+same length on each side, the path loses at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire a side
+     - 0 um
+     - 10 um
+     - 20 um
+     - 30 um
+     - 50 um
+   * - slack lost (ps)
+     - 27.4
+     - 54.5
+     - 89.8
+     - 124.6
+     - 183.0
+
+Most of it is the wire's load on the two x1 drivers, and the wire's own RC is
+6 ps of the 124.6 ps at 30 um. A fix at the reach therefore needs about 125 ps
+of slack in the slice and 185 ps at the top. Most paths have that at 870 MHz,
+but at 1.052 ns the multiply and compare, the share scaling, the row minimum,
+the sketch loop and the top's PI step are within 25 ps of the period, so a
+functional fix on those paths costs clock frequency unless it reuses a cell of
+the path in place.
 
 Spares are inserted as fixed cells with dont_touch, so that no later step
 sizes, buffers, moves or removes them. The flip-flops get dont_touch only once

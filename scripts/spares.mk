@@ -57,3 +57,14 @@ runs/afd_slice_spares.png: $(SLICE_GDS) $(SLICE_ROUTED_DEF) $(SPARES)/afd_slice.
 runs/afd_top_spares.png: $(TOP_GDS) $(TOP_ROUTED_DEF) $(SPARES)/afd_top.tsv scripts/eco_picture.py
 	@klayout -zz -rd layout_gds=$(TOP_GDS) -rd layout_def=$(TOP_ROUTED_DEF) -rd changes=$(SPARES)/afd_top.tsv \
 		-rd width=1000 -rd out=$@ -r scripts/eco_picture.py
+
+# COST OF A FIX
+# The slack that a fix takes when it puts one spare gate into a path, for
+# wires of 0 to 50 um a side, at SS.
+.PHONY: spare-stage
+
+spare-stage:
+	@mkdir -p $(SPARES)
+	@env SPARE_LIBS="$(SLOW_LIBS)" SPARE_STAGE_DIR=$(SPARES) $(TIMING_TOOL) -no_init -exit scripts/spare_stage.tcl > $(SPARES)/stage.log 2>&1 \
+		|| { tail -5 $(SPARES)/stage.log; exit 1; }
+	@grep '^spare stage' $(SPARES)/stage.log
