@@ -33,9 +33,13 @@ estimate_parasitics -global_routing
 # The full reroute left the depth-stream port registers about 13 ps short of
 # the hold margin, and they missed hold after extraction. A second hold pass
 # on the rerouted nets, with only the nets it touches routed again, leaves
-# them with margin.
+# them with margin. The extraction still reads these ports about 20 ps worse
+# than the global route does (-4.5 ps at sign-off against +15 here), so this
+# pass asks 20 ps more of them, and the constraints are read again after it.
 global_route -start_incremental
+set_input_delay {*}$::core -min -20 [get_ports -filter "direction == input" depth_*]
 repair_timing -hold -hold_margin 15
+read_sdc_strict $::env(SDC)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
