@@ -661,7 +661,7 @@ holds, and fewer where each bit needs an enable or a reset. A second cluster can
    * - top
      - 28 (21 and 7, 11)
      - 509
-     - 2.33% of 21,843
+     - 2.33% of 21,875
      - 44.0 um (41.0 um for flip-flops)
      - 16.6 to 17.0 um
 

@@ -97,10 +97,29 @@ The first version of the plan had put the cost at 10 ps, half the wire's RC,
 and left out the load on the two x1 drivers. The specification now gives
 these figures.
 
+Depth-stream hold at the top
+----------------------------
+
+The first sign-off run of the top with spares (commit b819675) failed hold
+at TT and FF in both modes on the depth-stream inputs, which the flow's own
+final report had at +6.2 ps:
+
+::
+
+  fail hold/func/FF: -0.004471 ns (at least 0), depth_value[8] to u_sweep.sample_depth[8]$_DFF_P_/D; 3 of 14364 endpoints miss, by 0.005212 ns in all
+
+The route step's second hold pass had taken these paths to +15.2 ps at global
+route, so the extraction reads them about 20 ps worse. A hold margin of 30 ps
+for the whole pass took 5,795 buffers, so the pass instead asks 20 ps more of
+the depth-stream inputs alone, by a minimum input delay of -20 ps that holds
+for that pass only. It took 84 buffers against 52, and the flow's worst
+depth-port hold at FF went from +6.2 to +20.7 ps (``depth_queue[2]``), with the
+top's worst hold at +12.3 ps and setup at +94.3 ps.
+
 Results
 -------
 
-Both layouts (commit b819675) pass the flow's own spare check at
+Both layouts (the slice at commit b819675, the top at 27ddb93) pass the flow's own spare check at
 every stage, the routed floorplan and scan checks (36 chains, 51 and 33 spare
 flip-flops left out), the netlist proof of the placed slice, and the spare
 check on the routed levels.
@@ -125,10 +144,10 @@ check on the routed levels.
    * - afd_top
      - 28 (11)
      - 509
-     - 2.33% of 21,843
+     - 2.33% of 21,875
      - 44.0 um
      - 51.1% and 51.1%
-     - +93.0 / +6.2
+     - +94.3 / +12.3
 
 The slice's first sign-off run with spares (without --record) passed every
 check but the record, whose cell area had been recorded as 2,040.3 um2 and is
