@@ -805,3 +805,200 @@ Not covered
   well and routing again).
 - Nets routed again are checked by the router's own DRC count, by the antenna
   check and by extraction and timing, not by a sign-off run.
+
+Timing ECO on the bases with spare cells
+========================================
+
+Release 2.0 rebuilds both bases with their spare cells, and the ECO database
+is derived again from them by the same round scripts
+(``eco/afd_slice_950_round1.tcl``, ``eco/afd_top_950_round1.tcl``). Vt swaps
+still sufficed at both levels, so no round and no kind of change was added.
+The slice's round met 1.052 ns with swaps as before. The top's base now meets
+1.052 ns by 4.3 ps at round 0, and the round with its old target of 3 ps made
+no change, so the revision's database equalled the base and the sign-off's
+frozen check refused it (``error run: frozen.start is the final layout
+itself``). The top's round now takes every path under 10 ps to 10 ps. The
+rounds leave the spares alone: each round compares every spare's master,
+place, status and nets before and after, and ``make check-frozen`` fails on a
+changed spare. The 4% budget now counts the instances without fillers, tap
+cells and spares, 13,029 in the slice (521) and 21,875 at the top (875).
+The sign-off's goal stays at 515 and 967 changed cells. Figures are from the
+main-build run ``main-2.0`` (``runs/runs.rst``), the slice's at b819675 and
+the top's base at 27ddb93 and its rounds at ee40f7c. Hold is at FF, setup
+at SS, and ``shift`` is the scan shift mode at 100 MHz.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock
+     - WNS func (ps)
+     - TNS func (ps)
+     - hold func (ps)
+     - WNS shift (ps)
+     - hold shift (ps)
+     - failing
+     - added, resized, moved
+     - share of the budget
+     - SLVT
+   * - 0 (base)
+     - 1.052 ns
+     - -37.6
+     - -206.2
+     - +13.4
+     - +6311.3
+     - +13.4
+     - 22
+     - 0, 0, 0
+     - 0 of 521
+     - 1.42%
+   * - 1
+     - 1.052 ns
+     - +4.6
+     - 0
+     - +13.4
+     - +6311.3
+     - +13.4
+     - 0
+     - 0, 31, 0
+     - 31 of 521 (6.0%)
+     - 1.46%
+   * - 0 (base)
+     - 1.111 ns
+     - +21.4
+     - 0
+     - +13.4
+     - +6311.3
+     - +13.4
+     - 0
+     - 0, 0, 0
+     - 0 of 521
+     - 1.42%
+   * - 1 (shared)
+     - 1.111 ns
+     - +63.6
+     - 0
+     - +13.4
+     - +6311.3
+     - +13.4
+     - 0
+     - 0, 31, 0
+     - 31 of 521 (6.0%)
+     - 1.46%
+
+At 1.052 ns round 0 fails 6 endpoints of the multiply and compare (-37.6 ps)
+and 16 of the sketch loop (-9.1 ps). The sketch loop had +68.6 ps on the base
+without spares, whose rows now hold a cluster each beside their loop
+registers. Round 1 swapped 31 cells (26 RVT to LVT, 5 LVT to SLVT), against 49
+on the old base, and moved no cell and routed no net again::
+
+    threshold voltage swaps: 31, setup 4.6 ps at SS, hold 13.4 ps at FF, SLVT 1.46%
+    legalization: 31 changed cells keep their footprint and sites
+    routing: no net touched, the wiring stays as routed
+
+Round 1 by class at 1.052 ns::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    multiply_compare         384        4.6        0.0        0        16.5
+    other                   2451       16.6        0.0        0        22.0
+    ports                    247      126.7        0.0        0        14.0
+    register_files           254      491.1        0.0        0        18.7
+    scan                    3025      484.0        0.0        0        13.4
+    sketch_loop             1280        8.2        0.0        0        21.9
+    scan (shift)            7641     6311.3        0.0        0        13.4
+
+Hold at FF is +13.4 ps in both modes, up from +6.4 ps on the old base, whose
+worst hold path was the controller input ``ctl_write_fair[3]``.
+
+Top
+---
+
+The top is timed with the views of the 950 MHz slice at 1.052 ns and of the
+900 MHz slice at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock
+     - WNS func (ps)
+     - TNS func (ps)
+     - hold func (ps)
+     - WNS shift (ps)
+     - hold shift (ps)
+     - failing
+     - added, resized, moved
+     - share of the budget
+     - SLVT
+   * - 0 (base)
+     - 1.052 ns
+     - +4.3
+     - 0
+     - +4.7
+     - +983.9
+     - +5.4
+     - 0
+     - 0, 0, 0
+     - 0 of 875
+     - 2.62%
+   * - 1
+     - 1.052 ns
+     - +11.9
+     - 0
+     - +4.7
+     - +983.9
+     - +5.4
+     - 0
+     - 0, 4, 0
+     - 4 of 875 (0.5%)
+     - 2.63%
+   * - 0 (base)
+     - 1.111 ns
+     - +63.3
+     - 0
+     - +4.7
+     - +983.9
+     - +5.4
+     - 0
+     - 0, 0, 0
+     - 0 of 875
+     - 2.62%
+   * - 1 (shared)
+     - 1.111 ns
+     - +63.3
+     - 0
+     - +4.7
+     - +983.9
+     - +5.4
+     - 0
+     - 0, 4, 0
+     - 4 of 875 (0.5%)
+     - 2.63%
+
+The round swapped two RVT cells to LVT and two LVT cells to SLVT, all in the
+PI step's multiplier (``u_step.gain_a`` and ``u_step.error_now`` into
+``u_step.part_a_low[28]``, ``u_step.share_3`` into ``u_step.sum[29]``)::
+
+    threshold voltage swaps: 4, setup 11.6 ps at SS, hold 4.8 ps at FF, SLVT 2.63%
+    legalization: 4 changed cells keep their footprint and sites
+    routing: no net touched, the wiring stays as routed
+
+Round 1 by class at 1.052 ns::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4724       11.9        0.0        0        18.7
+    crossings               1057      848.0        0.0        0           -
+    fabric                   467     2191.5        0.0        0        26.2
+    ports                   2062      173.0        0.0        0        14.9
+    scan                    6439      485.4        0.0        0         4.7
+    slices_0_5               625      259.9        0.0        0        55.9
+    slices_6_7               216      250.8        0.0        0        69.3
+    scan (shift)            8897      983.9        0.0        0         5.4
+
+Hold at FF is +4.7 ps, on the scan input of chain 32 into its first
+flip-flop, against +13.5 ps on the old base. The new base's route step asks
+20 ps more hold of the depth-stream inputs (``spares.rst``), which were the
+worst before.

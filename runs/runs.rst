@@ -531,9 +531,44 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - as the main build, byte for byte but the SPEF's date line
      - 0820628
+   * - spares-route
+     - both
+     - routed layouts with spare cells (``spares.rst``): slice 17 clusters,
+       340 cells; top 28 clusters, 509 cells, flip-flops in 11
+     - +50.9 / +94.3 (flow)
+     - 0
+     - +10.2 / +12.3 (flow, FF)
+     - 0
+     - 0
+     - slice 54.4% with spares, 54.0% without
+     - 27ddb93
+   * - top-signoff-spares-1
+     - afd_top
+     - sign-off of the first top with spares: FAIL on hold at TT and FF in
+       both modes, depth-stream inputs (``spares.rst``)
+     - +101 (SS)
+     - 0
+     - -4.5 (FF)
+     - 0
+     - not reached
+     - 3,778 um2 of cells
+     - b819675
+   * - main-2.0
+     - both, two databases, three clocks
+     - the steps of ``make signoff`` with ``--record`` in the main build, the
+       slice's at b819675, the top's base at 27ddb93 and its ECO at ee40f7c
+       (``signoff.rst``)
+     - +59.4 / +101.3 (base), +63.6 / T900S (900 MHz), +4.6 / T950S (950 MHz)
+     - 0
+     - +13.4 / +4.8 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - slice 2,096.6 um2 of cells, top 3,781.1 um2
+     - ee40f7c
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
 ``route.rst`` (clock trees and routing), ``signoff.rst`` (sign-off runs of both
 levels, flat timing and the worst paths by class), ``eco.rst`` (the 900 MHz
-and 950 MHz timing ECOs and the test round of the ECO code).
+and 950 MHz timing ECOs and the test round of the ECO code), ``spares.rst``
+(the spare cells).

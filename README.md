@@ -13,12 +13,17 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Release 1.2 holds two routed databases of each level. The base database is
-signed off at 870 MHz. The ECO database is the base's after a timing ECO
-(threshold voltage swaps on 49 cells of the slice and 16 of the top, no cell
-moved and no wire changed), and it is signed off at both 900 MHz and 950 MHz,
-each clock with its own constraints and views. All six sign-off
-configurations give SIGNOFF PASS with `--release` (see Release 1.2).
+Release 2.0 adds spare cells to the base layers of both levels, so that a
+functional fix after the base layers are taped out can be made in metal
+alone: 17 clusters (340 cells) in each slice and 28 clusters (509 cells) at
+the top, placed at the data flow's registers and wherever a logic cell would
+be out of reach. Each level again has two routed databases. The base database
+is signed off at 870 MHz. The ECO database is the base's after a timing ECO by
+threshold voltage swaps (31 cells of the slice, 4 of the top), and it serves
+both 900 MHz and 950 MHz. The figures below come from the main-build run
+`main-2.0` (`runs/runs.rst`: the slice at b819675, the top's base at 27ddb93
+and its ECO at ee40f7c); the release run of 2.0 has not been made yet (see
+Release 2.0).
 
 ## Targets and results
 
@@ -31,88 +36,48 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-1.2` (0820628) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-1.2` (0820628) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.5 ps, hold +6.4 ps | setup +63.1 ps, hold +6.4 ps | setup +4.1 ps, hold +6.4 ps | `slice-signoff-final` (ec013d0), `slice-eco-shared-signoff` (91721e8), `slice-950-signoff` (3161ecb), `release-1.2` (0820628) |
-| core clock, top | as above | setup +85.3 ps, hold +13.5 ps | setup +62.1 ps, hold +13.5 ps | setup +3.1 ps, hold +13.5 ps | `top-signoff-final` (ec013d0), `top-eco-shared-signoff` (91721e8), `top-950-signoff` (3161ecb), `release-1.2` (0820628) |
-| flat timing across the hierarchy | every mode and corner | setup +59.5 ps, hold +13.4 ps | setup +62.1 ps, hold +13.4 ps | setup +3.1 ps, hold +13.4 ps | `flat-timing-3` (ec013d0), `flat-timing-eco-shared` (0820628), `flat-timing-950` (ea40984), `release-1.2` (0820628) |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-1.2` (0820628) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.41% VSS, 0.35% VDD (share 1.0%) | slice 1.02%, top 0.42% | slice 1.06%, top 0.45% | `release-1.0` (0fc8b92), `slice-eco-shared-signoff`, `top-eco-shared-signoff`, `slice-950-signoff`, `top-950-signoff` |
-| power at TT, workload at the revision's clock | | slice 93.9 mW, top 760.4 mW | 96.1 mW, 778.4 mW | 99.9 mW, 808.7 mW (slice leakage 1.5509 mW, base 1.5506 mW) | same runs |
-| ECO changed instances | at most 4% per level | | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget), the shared database | 49 of 12,890 (0.38%, 9.5% of the budget), 16 of 24,183 (0.07%, 1.7% of the budget); the sign-off counts 0 added, 49 and 16 resized, 0 moved | `eco900-round1-*` (91721e8), `eco950-round1-*` (3161ecb), `make check-frozen`, `check-frozen-950` |
-| SLVT share | at most 25% per level | slice 1.3%, top 1.3% | slice 1.6%, top 1.3% | slice 1.6%, top 1.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` |
-| slice utilization | 53% | 53.87% | same cells and places | same cells and places | `slice-signoff-final`, `make check-routed` in `release-1.0` (0fc8b92) |
-| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-1.0` (0fc8b92), `release-1.2` |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `top-signoff-final` (ec013d0) |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-1.0` (0fc8b92) |
-| slice size | about 26,000 cells | 12,878 placed cells (10,934 logic cells) at ROWS = 5 | same | same | `slice-signoff-final`, `runs/rows.rst` |
-| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `top-signoff-final` (ec013d0, `all_levels_cells`) |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `main-2.0` |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `main-2.0` |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `main-2.0` |
+| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | T900 | T950 | `main-2.0` |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | F900 | F950 | `main-2.0` |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `main-2.0` |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top I900 | slice 1.06%, top I950 | `main-2.0` |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top P900 | slice 99.9 mW, top P950 | `main-2.0` |
+| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `main-2.0`, `make check-frozen`, `check-frozen-950` |
+| SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `main-2.0` |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um | same cells and places | same cells and places | `make check-spares` in `main-2.0` |
+| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `main-2.0`, `make check-spares` |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `main-2.0` |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `main-2.0` |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `main-2.0` |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `main-2.0` |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `main-2.0` |
+| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,934 logic cells) at ROWS = 5 | same | same | `main-2.0`, `runs/rows.rst` |
+| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `main-2.0` (`all_levels_cells`) |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 ships the 900 MHz revision on the 950 MHz revision's routed
-databases. Round 0 had met 1.111 ns on the base's layout, so the 900 MHz
-revision took no round of its own, and up to release 1.1 its layout was the
-base's, which the sign-off's frozen check refused as equal to its start. The
-ECO database meets 1.052 ns and therefore 1.111 ns, with more in hand (+63.1
-and +62.1 ps against +21.5 and +47.3 ps), and one database per level now
-serves both raised clocks. The release also fixes and proves the rounds' code
-for changes that move cells or wires, and gathers the hand-off by database.
+Release 2.0 designs spare cells into the base layers of both levels and signs
+every revision off again on the new bases. The spare plan is in the
+specification's Spare cells section, the integration notes say how a fix
+finds and uses a spare, and the hand-off carries each database's spare list
+(`LEVEL_spares.tsv`). `make check-spares` measures the mix, ties, share and
+reach on each routed database and fails a slice without one cluster; it runs
+as a step of `make signoff`, and on the placed slice in CI. The plan was read
+by a reviewer who had no part in it, and its six cases are in the review
+table (`doc/design_review.rst`, S1 to S6).
 
-The release run (`release-1.2`, commit 0820628, in `runs/signoff.rst`) was one
-uninterrupted `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
-SIGNOFF_JOBS=3` in a clean clone with an empty build folder, 208 minutes. It gave SIGNOFF PASS for all six configurations (`afd_slice`,
-`afd_top`, `afd_slice_eco`, `afd_top_eco`, `afd_slice_950`, `afd_top_950`),
-and every project step passed, the test round included. `make handoff` in that
-clone gathered 64 files: two databases a level, with the top's LEF
-and Liberty and the slice's views for each clock. Releases 1.0 (0fc8b92) and
-1.1 (ea40984) stay buildable from their commits.
+Done in the main build (run `main-2.0`, `runs/signoff.rst`):
 
-Closed:
-
-- The 900 MHz revision at both levels: SIGNOFF PASS with the frozen check and
-  the goal on changed cells (49 of 515, 16 of 967), flat timing at 1.111 ns,
-  the netlist proofs against the base, routed scan shift and four-state
-  reset, the comparison of macros and grid with the base and the check of the
-  top's views (`runs/eco.rst`). `signoff/pending` is gone.
-- The rounds' legalization and routing: the router's incremental session now
-  opens before the first edit that moves cells or wires, every unchanged cell
-  is locked, and untouched nets are held through the detailed route, which
-  had moved two of them. A test round on the routed base slice (`make
-  eco-round-test`, a step of `make signoff`) makes a resize to a wider
-  footprint, a buffer insertion and a gate clone, and checks that only the
-  new and resized cells moved, that every untouched net's wires equal the
-  base's, that routing ended with no violation or antenna fault, the netlist
-  proof, the changed-cell counts and the timing reports. It refuses a copy with
-  a displaced cell and a moved wire.
-- From releases 1.0 and 1.1: the base at 870 MHz and the 950 MHz revision,
-  the top's hand-off views for every clock.
+RELEASE_DONE
 
 Open:
 
-- The 950 MHz clock is met with little in hand: +4.1 ps setup in the slice and
-  +3.1 ps at the top. The revisions carry the base's 34.5 ps of setup
-  uncertainty, 2.9 ps more than 3% of 1.052 ns, because the locked clock entry
-  binds it; the limits were used unchanged.
-- Hold margins at FF are thin: +6.4 ps in the slice alone (its controller
-  input ports, with a minimum input delay of 0; +13.4 ps in flat timing) and
-  +13.5 ps at the top.
-- The test round covers the slice only, and no functional ECO with spare
-  cells, no metal-only change and no hold repair. An ECO route that stops on a
-  pin it cannot reach has no recovery in the round code. Nets routed again by
-  the test are judged by the router's DRC count and the antenna check, not by
-  a sign-off run.
-- The register files have typical-only timing views, so every figure through
-  them is an estimate.
-- The top's LEF cannot express the keep-out as a notch, because the kit's
-  technology LEF has no overlap layer; the keep-out is left free of
-  obstructions, and the chip places its monitor over the block's outline.
-- Two of the top's 30 mutants survive. Both are equivalent, with the argument
-  for each in `runs/bench.rst`.
-- The slice stays below its size estimate at ROWS = 5, the largest allowed
-  (`runs/rows.rst`).
+RELEASE_OPEN
+
+Releases 1.0 (0fc8b92), 1.1 (ea40984) and 1.2 (0820628) stay buildable from
+their commits.
 
 ## RTL freeze
 
