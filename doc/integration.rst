@@ -9,7 +9,7 @@ Revisions
 ---------
 
 Each level ships as two routed databases. The base database serves 870 MHz.
-The ECO database is the base's with 49 cells of each slice and 16 cells of the
+The ECO database is the base's with 31 cells of each slice and 4 cells of the
 top swapped to a faster threshold voltage, with no cell moved and no wire
 changed (``runs/eco.rst``). It serves both 900 MHz and 950 MHz. Each clock is
 signed off on its database with its own constraints, and has its own timing
@@ -125,9 +125,9 @@ Physical
   stream on the west, AHB-Lite, clocks, resets and test on the north.
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
 - Static IR drop: the specification's 3% per rail is shared out as 1.0% for
-  the top's grid and 2.0% for each slice's. The top measured 0.35% on VDD and
-  0.41% on VSS at 870 MHz, 0.42% at 900 MHz and 0.45% at 950 MHz, the slice
-  0.99%, 1.02% and 1.06%, so the chip's grid above M7 has about 1.5% left.
+  the top's grid and 2.0% for each slice's. The top measured 0.46% at
+  870 MHz, 0.47% at 900 MHz and 0.50% at 950 MHz, the slice 0.99%, 1.02% and
+  1.06%, so the chip's grid above M7 has about 1.4% left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
   and 4 in the top (1,634, 1,634, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
@@ -216,5 +216,5 @@ from an extraction of the top made as the sign-off makes it.
 ``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
 wrapper of each view at SS and FF with the port budgets and compares the worst
 slack of each port group with flat timing of both levels. The two agree within
-3.0 ps on every revision (2.2 ps at 950 MHz), and the check fails beyond
+3.7 ps on every revision (2.5 ps at 950 MHz), and the check fails beyond
 5 ps.

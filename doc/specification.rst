@@ -63,7 +63,7 @@ Revisions
 ---------
 
 Each level has two routed databases. The base database is signed off at
-870 MHz. The ECO database is the base's with 49 cells of each slice and 16 cells
+870 MHz. The ECO database is the base's with 31 cells of each slice and 4 cells
 of the top swapped to a faster threshold voltage, with no cell moved and no wire
 changed. It is signed off at 900 MHz and at 950 MHz, each time with the
 revision's own constraints, and each clock has its own timing views of it.

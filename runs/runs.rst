@@ -558,7 +558,7 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - the steps of ``make signoff`` with ``--record`` in the main build, the
        slice's at b819675, the top's base at 27ddb93 and its ECO at ee40f7c
        (``signoff.rst``)
-     - +59.4 / +101.3 (base), +63.6 / T900S (900 MHz), +4.6 / T950S (950 MHz)
+     - +59.4 / +101.3 (base), +63.6 / +70.9 (900 MHz), +4.6 / +11.9 (950 MHz)
      - 0
      - +13.4 / +4.8 (FF)
      - 0

@@ -598,3 +598,97 @@ pending row. The project's steps all passed::
 manifest, whose last line names commit 0820628: for each level the base
 database and the ECO database, each with its parasitics, and the constraints
 and views of every clock that it serves.
+
+Main build of release 2.0
+-------------------------
+
+The bases with spare cells were signed off in the main build, every step of
+``make signoff`` with ``--record`` (``SIGNOFF_CORES`` 4 for the slices and
+the base top, 6 for the two revisions of the top), so that
+``runs/signoff.csv`` holds the new figures. The steps ran in three parts,
+because two of them failed and were fixed in between. The slice's steps ran
+at b819675 and passed. The top's first sign-off failed on hold at the
+depth-stream inputs (``spares.rst``), and the base top's steps ran again at
+27ddb93 and passed. The top's revisions then failed the frozen check,
+because the top's round made no change and the revision's database equalled
+the base (``eco.rst``), and they ran again at ee40f7c. None of these runs had
+``--release``. The verdicts::
+
+   SIGNOFF PASS afd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS afd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS afd_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS afd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS afd_slice_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS afd_top_950: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With ``--record`` the record item writes the figures and compares nothing, so
+it reads as not applicable. Setup at SS and hold at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup
+     - hold
+     - power at TT (mW)
+     - IR drop
+     - changed cells
+   * - afd_slice
+     - +59.4
+     - +13.4
+     - 94.0
+     - 0.99%
+     - 
+   * - afd_top
+     - +101.3
+     - +4.8
+     - 760.5
+     - 0.46%
+     - 
+   * - afd_slice_eco
+     - +63.6
+     - +13.4
+     - 96.2
+     - 1.02%
+     - 31 resized
+   * - afd_top_eco
+     - +70.9
+     - +4.8
+     - 778.4
+     - 0.47%
+     - 4 resized
+   * - afd_slice_950
+     - +4.6
+     - +13.4
+     - 99.9
+     - 1.06%
+     - 31 resized
+   * - afd_top_950
+     - +11.9
+     - +4.8
+     - 808.8
+     - 0.50%
+     - 4 resized
+
+The project's steps::
+
+   flat timing passes in every mode and corner        (base +59.4 / +6.7 ps, 900 MHz +63.6 / +6.7 ps, 950 MHz +4.6 / +6.7 ps)
+   check-routed passes                                 (each database)
+   check_spares: pass                                  (both levels of each database)
+   check_spares refused a slice without cluster row1, as it should
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of each database)
+   afd_slice: of 13029 instances without fillers, tap cells and spares, 0 added, 31 resized, 0 moved, 31 distinct (0.24% of the base, 4% is 521)
+   afd_top: of 21875 instances without fillers, tap cells and spares, 0 added, 4 resized, 0 moved, 4 distinct (0.02% of the base, 4% is 875)
+   check_frozen refused build/checks/afd_slice_frozen_bad.def, as it should
+   EQUIVALENT (mode strict)                            (both levels of the ECO database against the base, at each clock)
+   check_round: passes                                 (the test round on the new routed slice)
+   check_round refused build/tests/eco_round/bad/afd_slice.def, as it should
+   the views of afd_top, 870 MHz, agree with flat timing   (within 3.7 ps, dec_out setup)
+   the views of afd_top, 900 MHz, agree with flat timing   (within 2.4 ps)
+   the views of afd_top, 950 MHz, agree with flat timing   (within 2.5 ps)
+   the check refused the views in build/top_views/bad, as it should
+
+The release run of 2.0, one uninterrupted ``make signoff`` with
+``--release`` in a clean clone, has not been made yet. The top's revision
+steps took 106 minutes with two top sign-off runs side by side at 6 cores
+each.

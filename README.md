@@ -39,11 +39,11 @@ files rest on their typical-only view and are estimates.
 | decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `main-2.0` |
 | descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `main-2.0` |
 | core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `main-2.0` |
-| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | T900 | T950 | `main-2.0` |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | F900 | F950 | `main-2.0` |
+| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `main-2.0` |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | setup +63.6 ps, hold +6.7 ps | setup +4.6 ps, hold +6.7 ps | `main-2.0` |
 | fabric clock | 2.5 ns | met in every mode and corner | met | met | `main-2.0` |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top I900 | slice 1.06%, top I950 | `main-2.0` |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top P900 | slice 99.9 mW, top P950 | `main-2.0` |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `main-2.0` |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `main-2.0` |
 | ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `main-2.0`, `make check-frozen`, `check-frozen-950` |
 | SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `main-2.0` |
 | spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um | same cells and places | same cells and places | `make check-spares` in `main-2.0` |
@@ -70,11 +70,56 @@ table (`doc/design_review.rst`, S1 to S6).
 
 Done in the main build (run `main-2.0`, `runs/signoff.rst`):
 
-RELEASE_DONE
+- Spare cells in both bases: 17 clusters and 340 cells in the slice (2.61% of
+  13,029 instances, largest reach 26.6 um of 30), 28 clusters and 509 cells
+  at the top (2.33% of 21,875, 44.0 um of 50), with flip-flops only where an
+  ungated register is in reach (every slice cluster, 11 at the top). The
+  slice's utilization is 54.0% without them and 54.4% with them. The flow
+  checks them unchanged at every stage and in every round, and the spare
+  check passes on each routed database and refuses a slice without one
+  cluster.
+- The bases at 870 MHz: `afd_slice` and `afd_top` SIGNOFF PASS, the
+  structure check with the spares in and no exception for them; flat timing
+  in every mode and corner, `check-routed`, routed scan shift (36 chains) and
+  four-state reset simulations, and the test round of the ECO code on the
+  new routed slice.
+- The ECO database derived again by the same round scripts: 31 swaps in the
+  slice, 4 at the top, no cell moved, no net routed again, no spare changed.
+  `afd_slice_eco`, `afd_top_eco` (900 MHz) and `afd_slice_950`,
+  `afd_top_950` (950 MHz) SIGNOFF PASS with their frozen checks against the
+  new bases and the changed-cell goals; `check-frozen`, the netlist proofs
+  against the base, flat timing, `check-routed`, and the routed simulations
+  pass at both clocks (`runs/eco.rst`).
+- Two failures on the way, fixed: hold at the top's depth-stream inputs
+  (-4.5 ps at FF, `runs/spares.rst`), and the frozen check's refusal of a top
+  revision whose round had changed nothing (`runs/eco.rst`).
 
 Open:
 
-RELEASE_OPEN
+- The release run of 2.0 has not been made: one uninterrupted `make signoff
+  SIGNOFF_FLAGS=--release` in a clean clone, then `make handoff`. Until then
+  2.0 is signed off only by the main-build runs above, none of them with
+  `--release`, and release 1.2 is the last release.
+- Hold at FF is thin at the top: +4.8 ps on the scan input of chain 32 into
+  its first flip-flop (the sign-off runs of both databases), +6.7 ps in flat
+  timing.
+- The 950 MHz clock is met with little in hand in the slice (+4.6 ps), under
+  the locked 34.5 ps of setup uncertainty.
+- A functional fix through a spare at the reach costs about 125 ps at SS in
+  the slice and 185 ps at the top (`make spare-stage`). At 1.052 ns the
+  multiply and compare, the share scaling, the row minimum, the sketch loop
+  and the top's PI step have less than 25 ps, so a fix there costs clock
+  frequency (review case S1). A fix is planned within one cluster, and the
+  next cluster can be about 40 um away in the slice (S3).
+- No metal-only fix has been made with the spares, and the test round of the
+  ECO code covers the slice only, with no hold repair and no recovery if an
+  ECO route stops on a pin it cannot reach.
+- The register files have typical-only timing views, so every figure through
+  them is an estimate.
+- The top's LEF cannot express the keep-out as a notch, because the kit's
+  technology LEF has no overlap layer.
+- Two of the top's 30 mutants survive, both equivalent (`runs/bench.rst`).
+- The slice stays below its size estimate at ROWS = 5 (`runs/rows.rst`).
 
 Releases 1.0 (0fc8b92), 1.1 (ea40984) and 1.2 (0820628) stay buildable from
 their commits.
@@ -97,8 +142,8 @@ The test command is
 which runs the sign-off command's design, bench, mutant and coverage checks on
 both levels, takes the slice through placement and proves its netlist equal to
 the RTL, runs the early sign-off checks on both placed levels, the floorplan,
-SLVT, reset and scan checks, and shows each of the project's own checks refusing
-a bad input. `.ci/run` installs what is missing and calls it with an empty home
+SLVT, reset, scan and spare checks, and shows each of the project's own checks
+refusing a bad input. `.ci/run` installs what is missing and calls it with an empty home
 folder; it takes about 10 minutes.
 
 `make signoff` rebuilds both levels from the RTL to GDS and then runs each
@@ -106,7 +151,8 @@ sign-off run and each of the project's own checks as a step, side by side where
 their inputs allow (`SIGNOFF_JOBS`, 3, with `SIGNOFF_CORES`, 4, for each
 sign-off run): the sign-off command on the slice and the top of each revision,
 flat timing across the hierarchy (`make flat-timing`), the routed floorplan
-targets (`make check-routed`), the scan shift and four-state reset simulations
+targets (`make check-routed`), the spare check of each database (`make
+check-spares`), the scan shift and four-state reset simulations
 of the routed netlists, and for the 900 MHz and 950 MHz revisions
 (`eco/eco.mk`) the shared ECO database, the comparison with the base
 (`make check-frozen`, `check-frozen-950`) and the netlist proofs against the
@@ -117,7 +163,7 @@ then gathers the hand-off views.
 
 Other targets: `make base-classes` (worst paths by class at 870 MHz),
 `make eco-slice-950 eco-top-950` (the rounds of the ECO database), `make eco-round-test`, `make eco-pictures`,
-`make top-views`,
+`make top-views`, `make spare-pictures`, `make spare-stage`,
 `make synth-slice synth-top`, `make place-slice place-top`,
 `make route-slice slice-views route-top gds`, `make equiv-slice`, `make slvt`,
 `make pictures`, `make reset-x`, `make scan-shift-slice scan-shift-top`.
