@@ -64,9 +64,9 @@ specification's Spare cells section, the integration notes say how a fix
 finds and uses a spare, and the hand-off carries each database's spare list
 (`LEVEL_spares.tsv`). `make check-spares` measures the mix, ties, share and
 reach on each routed database and fails a slice without one cluster; it runs
-as a step of `make signoff`, and on the placed slice in CI. The plan was read
-by a reviewer who had no part in it, and its six cases are in the review
-table (`doc/design_review.rst`, S1 to S6).
+as a step of `make signoff`, and on the placed slice in CI. The plan was
+reviewed like the architecture, and its six cases are in the review table
+(`doc/design_review.rst`, S1 to S6).
 
 Done in the main build (run `main-2.0`, `runs/signoff.rst`):
 
