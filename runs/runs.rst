@@ -565,6 +565,19 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - slice 2,096.6 um2 of cells, top 3,781.1 um2
      - ee40f7c
+   * - release-2.0
+     - both, two databases, three clocks
+     - one uninterrupted ``make signoff`` with ``--release`` from a clean
+       clone, 275 minutes (``signoff.rst``): SIGNOFF PASS for all six
+       configurations, every project step passes, the spare check and the
+       test round included; ``make handoff``, 68 files with the spare lists
+     - +59.4 / +101.3 (base), +63.6 / +70.9 (900 MHz), +4.6 / +11.9 (950 MHz)
+     - 0
+     - +13.4 / +4.8 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - as the main build, byte for byte but the SPEF's date line
+     - 5892cef
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

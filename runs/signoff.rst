@@ -688,7 +688,107 @@ The project's steps::
    the views of afd_top, 950 MHz, agree with flat timing   (within 2.5 ps)
    the check refused the views in build/top_views/bad, as it should
 
-The release run of 2.0, one uninterrupted ``make signoff`` with
-``--release`` in a clean clone, has not been made yet. The top's revision
-steps took 106 minutes with two top sign-off runs side by side at 6 cores
-each.
+The top's revision steps took 106 minutes with two top sign-off runs side by
+side at 6 cores each. The release run of 2.0 follows.
+
+Release 2.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran
+once, without a break, in a fresh clone of commit 5892cef with an empty build
+folder, from 01:21 to 05:56 UTC on 2026-12-27 (275 minutes). It synthesized
+and laid out both levels with their spare cells, built the ECO database's
+rounds, the views of each clock and the test round, and ran the 23 steps, at
+most three side by side with 4 cores for each sign-off run. The base top's
+sign-off took 93 minutes, and the two top revisions 103 (950 MHz) and 125
+minutes (900 MHz) side by side; each slice's took 14 minutes. The verdicts::
+
+   SIGNOFF PASS afd_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS afd_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS afd_slice_950: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS afd_top_950: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+All six configurations pass under ``--release``, with no pending row, and
+the record item compares each run's figures with ``runs/signoff.csv`` and
+passes. The lock item was not applicable in this clone, because the locked
+limits it compares against are not present next to the clone's folder; the
+limits under ``signoff/`` are the same files in the main checkout at the same
+commit, where ``signoff lock`` gave ``LOCK PASS`` (0 of 7 locked files
+missing or changed, 0 pending rows). The figures equal those of the main
+build (``main-2.0``) to the last digit the sign-off prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power at TT (mW)
+     - changed cells
+   * - afd_slice
+     - +59.4
+     - +13.4
+     - 94.0
+     - 
+   * - afd_top
+     - +101.3
+     - +4.8
+     - 760.5
+     - 
+   * - afd_slice_eco
+     - +63.6
+     - +13.4
+     - 96.2
+     - 31
+   * - afd_top_eco
+     - +70.9
+     - +4.8
+     - 778.4
+     - 4
+   * - afd_slice_950
+     - +4.6
+     - +13.4
+     - 99.9
+     - 31
+   * - afd_top_950
+     - +11.9
+     - +4.8
+     - 808.8
+     - 4
+
+The project's steps all passed::
+
+   flat timing passes in every mode and corner        (each database)
+   check-routed passes                                 (each database)
+   check_spares: pass                                  (both levels of each database: slice 340 cells in 17 clusters, largest reach 26.6 um of 30; top 509 in 28, 44.0 um of 50)
+   check_spares refused a slice without cluster row1, as it should
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of each database)
+   afd_slice: of 13029 instances without fillers, tap cells and spares, 0 added, 31 resized, 0 moved, 31 distinct (0.24% of the base, 4% is 521)
+   afd_top: of 21875 instances without fillers, tap cells and spares, 0 added, 4 resized, 0 moved, 4 distinct (0.02% of the base, 4% is 875)
+   EQUIVALENT (mode strict)                            (both levels of the ECO database against the base, at each clock)
+   check_round: passes                                 (the test round on the routed slice)
+   check_round refused build/tests/eco_round/bad/afd_slice.def, as it should
+   the views of afd_top, 870 MHz, agree with flat timing   (within 3.7 ps at SS, 1.4 ps at FF)
+   the views of afd_top, 900 MHz, agree with flat timing   (within 2.4 ps at SS, 1.4 ps at FF)
+   the views of afd_top, 950 MHz, agree with flat timing   (within 2.5 ps at SS, 1.4 ps at FF)
+   signoff: every step passed
+
+The views of each level are written one corner a session and from
+constraints without a driving cell on the clock port; the slice's FF view
+gives its first register output 197.7 ps against 350.1 ps in its SS view,
+and the top's FF views agree with flat hold timing within 1.4 ps, so no
+view carries the slow corner's delays into the fast corner.
+
+Every DEF, GDS, database, netlist, LEF, Liberty file, constraint file, round
+change list and spare list that the clone built outside ``build/signoff`` is
+byte-identical to the main build's (181 files: 29 DEF, 6 GDS, 22 databases,
+73 netlists, 7 LEF, 20 Liberty, 10 SDC and 12 change and spare lists, with 2
+SPEF files), and the other 10 SPEF files differ only in their date line.
+
+``make handoff`` in the same clone then gathered 68 files with their
+manifest, whose last line names commit 5892cef: for each level the base
+database and the ECO database, each with its parasitics, its spare list
+(``afd_slice_spares.tsv``, ``afd_top_spares.tsv``, from the spare check of
+that database) and the constraints and views of every clock that it serves.

@@ -20,10 +20,10 @@ the top, placed at the data flow's registers and wherever a logic cell would
 be out of reach. Each level again has two routed databases. The base database
 is signed off at 870 MHz. The ECO database is the base's after a timing ECO by
 threshold voltage swaps (31 cells of the slice, 4 of the top), and it serves
-both 900 MHz and 950 MHz. The figures below come from the main-build run
-`main-2.0` (`runs/runs.rst`: the slice at b819675, the top's base at 27ddb93
-and its ECO at ee40f7c); the release run of 2.0 has not been made yet (see
-Release 2.0).
+both 900 MHz and 950 MHz. The figures below come from the release run
+`release-2.0` at commit 5892cef (`runs/runs.rst`, `runs/signoff.rst`), which
+signs off all six configurations with `--release` and equals the main build
+(`main-2.0`) byte for byte.
 
 ## Targets and results
 
@@ -36,25 +36,25 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `main-2.0` |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `main-2.0` |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `main-2.0` |
-| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `main-2.0` |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | setup +63.6 ps, hold +6.7 ps | setup +4.6 ps, hold +6.7 ps | `main-2.0` |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `main-2.0` |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `main-2.0` |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `main-2.0` |
-| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `main-2.0`, `make check-frozen`, `check-frozen-950` |
-| SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `main-2.0` |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um | same cells and places | same cells and places | `make check-spares` in `main-2.0` |
-| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `main-2.0`, `make check-spares` |
-| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `main-2.0` |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `main-2.0` |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `main-2.0` |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `main-2.0` |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `main-2.0` |
-| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,934 logic cells) at ROWS = 5 | same | same | `main-2.0`, `runs/rows.rst` |
-| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `main-2.0` (`all_levels_cells`) |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.0` (5892cef) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.0` (5892cef) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.0` (5892cef) |
+| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `release-2.0` (5892cef) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | setup +63.6 ps, hold +6.7 ps | setup +4.6 ps, hold +6.7 ps | `release-2.0` (5892cef) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.0` (5892cef) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `release-2.0` (5892cef) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.0` (5892cef) |
+| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `release-2.0` (5892cef), `make check-frozen`, `check-frozen-950` |
+| SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.0` (5892cef) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) |
+| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.0` (5892cef), `make check-spares` |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-2.0` (5892cef) |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `release-2.0` (5892cef) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
+| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,934 logic cells) at ROWS = 5 | same | same | `release-2.0` (5892cef), `runs/rows.rst` |
+| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `release-2.0` (5892cef) (`all_levels_cells`) |
 
 ## Release 2.0
 
@@ -68,7 +68,18 @@ as a step of `make signoff`, and on the placed slice in CI. The plan was
 reviewed like the architecture, and its six cases are in the review table
 (`doc/design_review.rst`, S1 to S6).
 
-Done in the main build (run `main-2.0`, `runs/signoff.rst`):
+The release run (`release-2.0`, `runs/signoff.rst`): one uninterrupted
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3` in a
+clean clone of commit 5892cef with an empty build folder, 275 minutes on
+2026-12-27. All six configurations SIGNOFF PASS with `--release`, the record
+compared, and every project step passes, the spare check and its bad input
+included. Its databases, GDS, netlists, views and lists are byte-identical to
+the main build's. `make handoff` in that clone gathered 68 files, the spare
+list of each level's base and ECO database among them. The lock item of the
+sign-off was not applicable in the clone, whose folder has no locked limits
+beside it; `signoff lock` in the main checkout at the same commit passes.
+
+Done (main build `main-2.0`, repeated by the release run):
 
 - Spare cells in both bases: 17 clusters and 340 cells in the slice (2.61% of
   13,029 instances, largest reach 26.6 um of 30), 28 clusters and 509 cells
@@ -96,10 +107,9 @@ Done in the main build (run `main-2.0`, `runs/signoff.rst`):
 
 Open:
 
-- The release run of 2.0 has not been made: one uninterrupted `make signoff
-  SIGNOFF_FLAGS=--release` in a clean clone, then `make handoff`. Until then
-  2.0 is signed off only by the main-build runs above, none of them with
-  `--release`, and release 1.2 is the last release.
+- The release run's sign-off did not compare the locked limits (lock item
+  not applicable in the clone's folder); the comparison was made by
+  `signoff lock` in the main checkout at the same commit.
 - Hold at FF is thin at the top: +4.8 ps on the scan input of chain 32 into
   its first flip-flop (the sign-off runs of both databases), +6.7 ps in flat
   timing.
@@ -121,8 +131,8 @@ Open:
 - Two of the top's 30 mutants survive, both equivalent (`runs/bench.rst`).
 - The slice stays below its size estimate at ROWS = 5 (`runs/rows.rst`).
 
-Releases 1.0 (0fc8b92), 1.1 (ea40984) and 1.2 (0820628) stay buildable from
-their commits.
+Releases 1.0 (0fc8b92), 1.1 (ea40984), 1.2 (0820628) and 2.0 (5892cef) stay
+buildable from their commits.
 
 ## RTL freeze
 
