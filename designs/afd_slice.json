@@ -40,7 +40,8 @@
       "+test=rounding",
       "+test=tables",
       "+test=reset",
-      "+test=rows"
+      "+test=rows",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

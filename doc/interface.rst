@@ -224,6 +224,45 @@ Slice ports
 
 The state word holds Q(t-1) in bits [19:0] and the share (16.8) in bits [43:20].
 
+Decisions
+---------
+
+Every valid descriptor gets its decision exactly 12 cycles later, with
+``dec<p>_valid`` high and the descriptor's tag. ``dec<p>_drop`` is high when the
+packet is dropped by the rule of the specification's Share and drop rule
+section. The slice's ``ctl_drop`` is high in the same cycle, and the top adds it
+to the slice's drop counter (DROPS_LO and DROPS_HI).
+
+A descriptor of class 7 (``desc<p>_queue[2:0]`` = 7) carries network-control
+traffic. It always gets ``dec<p>_drop`` low, its ``ctl_drop`` stays low, and the
+drop counter does not count it. ``dec<p>_valid``, ``dec<p>_tag`` and the latency
+are those of any other class. The drop enable in the table is the committed
+CONTROL[0] that the descriptor takes in its cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (``desc<p>_queue[2:0]``)
+     - drop enable
+     - ``dec<p>_drop`` and ``ctl_drop``
+     - drop counter
+   * - 0 to 6
+     - 0
+     - low
+     - unchanged
+   * - 0 to 6
+     - 1
+     - high when the drop rule drops the packet
+     - counts each drop
+   * - 7
+     - 0
+     - low
+     - unchanged
+   * - 7
+     - 1
+     - low
+     - unchanged
+
 Registers
 ---------
 
@@ -359,6 +398,9 @@ Where requests meet
      - outcome
    * - packets of one flow in consecutive cycles, or 2 or 3 cycles apart
      - each packet's estimate includes every earlier packet of its interval
+   * - a class-7 flow and other flows on one sketch counter
+     - the class-7 packets' units are counted, so the other flows' estimates
+       include them; no class-7 packet is dropped
    * - packets in flight at an interval boundary, on one sketch word
      - each packet counts with the interval of its cycle 0; the old interval's
        counts never appear in the new one

@@ -3,13 +3,14 @@ Spree-AFD specification
 
 Spree-AFD decides, for each descriptor that one of the eight egress pipes of the
 switch enqueues, whether the packet is dropped. The aim is approximate fair
-dropping: a flow that sends more than its queue's fair share in an interval loses
-the excess with probability 1 - share/estimate, and a flow at or below the share
-loses nothing. No per-flow state is kept. Each pipe has its own slice, a hardened
-partition with a count-min sketch of the bytes that each flow sent in the current
-interval. The top holds the controller that recomputes the fair share of each of
-the 512 queues once per interval from the buffer manager's queue depths, the
-AHB-Lite registers, the drop counters and the clock-domain crossings.
+dropping: a flow that sends more than its queue's fair share in an interval
+loses the excess with probability 1 - share/estimate, and a flow at or below the
+share loses nothing. Network-control traffic (class 7) is never dropped. No
+per-flow state is kept. Each pipe has its own slice, a hardened partition with a
+count-min sketch of the bytes that each flow sent in the current interval. The
+top holds the controller that recomputes the fair share of each of the 512
+queues once per interval from the buffer manager's queue depths, the AHB-Lite
+registers, the drop counters and the clock-domain crossings.
 
 The port and register tables are in the interface description. This document
 gives the behaviour behind them, the floorplan and the clocking.
@@ -188,7 +189,8 @@ is seen in cycle n.
      - work
    * - 1
      - input register (descriptor, epoch, fraction, drop enable, random word);
-       units; one hash per row; fair-table read address
+       units; one hash per row; fair-table read address; drop enable masked by
+       the class
    * - 2
      - index register drives each row's read address and selects its flag; fair
        word out of the macro, with the same-edge bypass
@@ -253,11 +255,22 @@ below 256 units is normal and the share must keep scaling there. A packet with
 estimate e and draw d is dropped when all of these hold:
 
 - its drop enable is set and f is not 0xFFFF (0xFFFF never drops),
+- its class (``queue[2:0]``) is not 7,
 - e x 256 > share,
 - e x d >= share x 256.
 
-The drop probability is then 1 - share/(256 e) for an estimate above the share,
-and zero at or below it. A dropped packet is still counted in the sketch.
+The drop probability of a packet of class 0 to 6 is then 1 - share/(256 e) for
+an estimate above the share, and zero at or below it. A dropped packet is still
+counted in the sketch.
+
+Class 7 carries the switch's network-control traffic, which fair dropping must
+not lose. A class-7 packet is therefore never dropped, whatever its estimate,
+share, draw and drop enable. It is still counted in the sketch, since other
+flows on its counters must see its units, and the controller still steps its
+queue's fair share. The class is tested in cycle 1, where the registered drop
+enable is cleared for class 7 before it enters the share pipeline. From there
+on a class-7 packet passes through the pipeline like any other, with its
+decision in cycle 12.
 
 Fair and state tables
 ~~~~~~~~~~~~~~~~~~~~~

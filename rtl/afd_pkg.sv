@@ -24,6 +24,7 @@ package afd_pkg;
 
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
   localparam logic [FAIR_W-1:0] FAIR_NEVER = '1;
+  localparam logic [2:0] CONTROL_CLASS = 3'd7;   // queue[2:0] of network-control traffic
 
   // RANDOM SOURCE
   localparam logic [31:0] SEED_BASE = 32'h2545_F491;

@@ -49,6 +49,7 @@ module afd_slice
   logic [EPOCH_W-1:0]           epoch;
   logic [FRACTION_W-1:0]        fraction;
   logic                         drop_enable;
+  logic                         droppable;
 
   logic [ROWS-1:0][COUNT_W-1:0] row_counts;
   logic [COUNT_W-1:0]           estimate;
@@ -133,11 +134,16 @@ module afd_slice
   );
 
   // SHARE AND DECISION
+  // Network-control traffic is counted in the sketch but never dropped. The
+  // class is masked ahead of the share pipeline, so that the exemption changes
+  // one register's next state and could be made with spare cells.
+  assign droppable = drop_enable && queue[2:0] != CONTROL_CLASS;
+
   afd_slice_share u_share (
     .clk         (clk),
     .fraction    (fraction),
     .units       (units),
-    .drop_enable (drop_enable),
+    .drop_enable (droppable),
     .fair        (fair),
     .share       (share),
     .eligible    (eligible)

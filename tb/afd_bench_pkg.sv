@@ -36,6 +36,12 @@ package afd_bench_pkg;
     endfunction
   endclass
 
+  // A case that needs drops moves a queue of class 7, which is never dropped,
+  // to class 6.
+  function automatic logic [5:0] dropping_queue(input logic [5:0] queue);
+    return droppable(queue) ? queue : {queue[5:3], 3'd6};
+  endfunction
+
   // ROW REDUCTION
   // Brings the mask rows to reduced echelon form over GF(2), carrying the
   // target bits along, and returns the rank with the pivot column of each row.

@@ -9,6 +9,7 @@ package afd_model_pkg;
   localparam logic [13:0] COUNT_LIMIT = 14'd16383;
   localparam logic [15:0] FAIR_NO_DROP = 16'hFFFF;
   localparam logic [43:0] STATE_AFTER_RESET = {24'hFFFF00, 20'd0};
+  localparam logic [2:0] NETWORK_CONTROL_CLASS = 3'd7;   // queue[2:0] that is never dropped
 
   typedef struct {
     logic [23:0] share;
@@ -76,6 +77,12 @@ package afd_model_pkg;
     floor = (longint'(fair) < longint'(units)) ? longint'(fair) : longint'(units);
     floor = floor * 256;
     return 24'((scaled > floor) ? scaled : floor);
+  endfunction
+
+  // Network control traffic is counted in the sketch like any other, but its
+  // decision is never a drop.
+  function automatic logic droppable(input logic [5:0] queue);
+    return queue[2:0] != NETWORK_CONTROL_CLASS;
   endfunction
 
   function automatic logic drop_rule(input logic enable, input logic [15:0] fair, input logic [7:0] fraction,
@@ -208,7 +215,8 @@ package afd_model_pkg;
         end
         if (updated < result.estimate) result.estimate = updated;
       end
-      result.drop = drop_rule(enable, result.fair, fraction, result.units, result.estimate, result.draw);
+      result.drop = droppable(queue) && drop_rule(enable, result.fair, fraction, result.units, result.estimate,
+                                                  result.draw);
       return result;
     endfunction
 

@@ -759,6 +759,7 @@ module afd_slice_tb;
       "tables": test_tables();
       "reset": test_reset();
       "rows": test_rows();
+      "control": test_control();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     drain();
@@ -1390,7 +1391,7 @@ module afd_slice_tb;
         else if (pick < 30) sig = twin;
         else if (pick < 75) sig = probe[bench.random.below(ROWS)];
         else if (pick < 90) sig = neighbour[bench.random.below(ROWS)];
-        if (pick < 90) bench.send_descriptor(sig, 6'(family % 8), 14'(len), -1);
+        if (pick < 90) bench.send_descriptor(sig, dropping_queue(6'(family % 8)), 14'(len), -1);
         tick();
       end
     end
@@ -1412,12 +1413,12 @@ module afd_slice_tb;
       if (!bench.epoch_settled()) ticks(MIN_EPOCH_GAP);
       bench.next_epoch();
       for (int w = interval % 4; w < 256; w += 4) begin
-        bench.send_descriptor(word_filler[w], 6'(w % 8), 14'd64, -1);
+        bench.send_descriptor(word_filler[w], dropping_queue(6'(w % 8)), 14'd64, -1);
         tick();
         for (int r = 0; r < ROWS; r++) begin
           for (int n = 0; n < 4; n++) begin
             bench.sharp_up = n < 2;
-            bench.send_descriptor(word_probe[w][r], 6'(w % 8), 14'd64, -1);
+            bench.send_descriptor(word_probe[w][r], dropping_queue(6'(w % 8)), 14'd64, -1);
             tick();
           end
         end
@@ -1595,6 +1596,143 @@ module afd_slice_tb;
       tick();
     end
     for (int p = 0; p < pairs; p++) send_unit(second[p], WORD_QUEUE, 256, 16383, "flow with every index of a heavy flow");
+  endtask
+
+  // CONTROL CLASS
+  // Class 7 is never dropped, yet its units count in the sketch. Its flows
+  // share queues of the same range, the intervals and the counters with flows
+  // of other classes, which keep being dropped.
+  task automatic test_control();
+    logic [5:0] queues [12];
+    longint sent [24];
+    longint class_packets [8];
+    longint class_drops [8];
+    logic [63:0] sig;
+    int light [ROWS];
+    longint light_packets;
+    longint light_drops;
+    queues = '{6'd6, 6'd7, 6'd14, 6'd15, 6'd62, 6'd63, 6'd0, 6'd11, 6'd20, 6'd39, 6'd53, 6'd60};
+    bench.clear_flows();
+    for (int q = 0; q < 64; q++) bench.fair_target[q] = 16'(bench.random.range(8, 80));
+    for (int i = 0; i < 12; i++) begin
+      bench.write_fair(queues[i], bench.fair_target[queues[i]]);
+      tick();
+    end
+    for (int f = 0; f < 24; f++) begin
+      void'(bench.add_flow(bench.random.next64(), queues[f % 12], 64, (f < 12) ? 1500 : 9000, 1));
+      sent[f] = 0;
+    end
+
+    // heavy load with the controller's sweep, drop enable on, off, then
+    // changing in every cycle
+    bench.drop_enable = 1'b1;
+    bench.start_interval(2);
+    bench.sweep_enable = 1'b1;
+    for (int c = 0; c < 2500; c++) begin
+      int f;
+      if (c == 1000) bench.drop_enable = 1'b0;
+      if (c >= 1400 && c < 2000) bench.drop_enable = bench.random.chance(50);
+      if (c == 2000) bench.drop_enable = 1'b1;
+      f = bench.pick_flow();
+      bench.send(f);
+      sent[f]++;
+      tick();
+    end
+    drain();
+    bench.sweep_enable = 1'b0;
+    bench.sweep_position = 100;
+    for (int k = 0; k < 8; k++) begin
+      class_packets[k] = 0;
+      class_drops[k] = 0;
+    end
+    for (int f = 0; f < 24; f++) begin
+      class_packets[bench.flow_queue[f][2:0]] += bench.flow_packets[f];
+      class_drops[bench.flow_queue[f][2:0]] += bench.flow_drops[f];
+      if (bench.flow_packets[f] != sent[f])
+        bench.fail($sformatf("flow %0d of queue %0d: %0d descriptors sent, %0d decided as expected", f,
+                             bench.flow_queue[f], sent[f], bench.flow_packets[f]));
+    end
+    $display("control: class 7 %0d packets, %0d dropped; class 6 %0d packets, %0d dropped; classes 0, 3, 4 and 5 %0d packets, %0d dropped",
+             class_packets[7], class_drops[7], class_packets[6], class_drops[6],
+             class_packets[0] + class_packets[3] + class_packets[4] + class_packets[5],
+             class_drops[0] + class_drops[3] + class_drops[4] + class_drops[5]);
+    if (class_packets[7] < 500 || class_drops[7] != 0)
+      bench.fail("class 7 under heavy load: expected 500 packets or more and none dropped");
+    if (class_drops[6] < class_packets[6] / 4 || class_drops[0] + class_drops[3] + class_drops[4] + class_drops[5] == 0)
+      bench.fail("classes 6, 0, 3, 4 and 5 under heavy load: expected a quarter of class 6 and some others dropped");
+
+    // One flow at a share of one unit: a single class 7 packet in each cycle
+    // from six before to six after an interval start among class 6 packets,
+    // then a single class 6 packet among class 7 ones.
+    bench.start_interval(0);
+    bench.write_fair(6'd14, 16'd1);
+    tick();
+    bench.write_fair(6'd15, 16'd1);
+    tick();
+    sig = bench.random.next64();
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int position = 0; position < 13; position++) begin
+        ticks(MIN_EPOCH_GAP);
+        for (int c = 0; c < 13; c++) begin
+          bit control;
+          control = (c == position) ^ (pattern == 1);
+          if (c == 6) bench.next_epoch();
+          bench.send_descriptor(sig, control ? 6'd15 : 6'd14, FULL_LEN, -1);
+          tick();
+        end
+      end
+    end
+
+    // A class 7 flow fills the counter of row r that a light class 6 flow
+    // reads there, and a heavier class 6 carrier fills the light flow's other
+    // rows, so the class 7 units set the light flow's estimate.
+    for (int r = 0; r < ROWS; r++) begin
+      logic [ROWS-1:0][9:0] light_at;
+      logic [ROWS-1:0][9:0] control_at;
+      logic [ROWS-1:0][9:0] carrier_at;
+      logic [63:0] control;
+      logic [63:0] carrier;
+      light_at = indices_of(bench.random.next64());
+      control_at = indices_of(bench.random.next64());
+      control_at[r] = light_at[r];
+      carrier_at = light_at;
+      carrier_at[r] = 10'(bench.random.next());
+      control = bench.signature_at(control_at);
+      carrier = bench.signature_at(carrier_at);
+      light[r] = bench.add_flow(bench.signature_at(light_at), 6'd14, 64, 64, 0);
+      ticks(MIN_EPOCH_GAP);
+      bench.next_epoch();
+      for (int n = 0; n < 12; n++) begin
+        bench.send_descriptor(control, 6'd7, FULL_LEN, -1);
+        tick();
+      end
+      for (int n = 0; n < 16; n++) begin
+        bench.send_descriptor(carrier, 6'd6, FULL_LEN, -1);
+        tick();
+      end
+      for (int n = 1; n <= 4; n++) begin
+        decision_t outlook;
+        outlook = bench.model.peek(bench.flow_sig[light[r]], 6'd14, UNIT_LEN, bench.epoch, bench.fraction,
+                                   bench.drop_enable);
+        if (int'(outlook.estimate) < 12 * 255 + n || int'(outlook.estimate) > 12 * 256 + n)
+          bench.fail($sformatf("light flow on a counter of a class 7 flow in row %0d: the model puts the estimate at %0d",
+                               r, outlook.estimate));
+        bench.send(light[r]);
+        tick();
+      end
+    end
+    drain();
+    light_packets = 0;
+    light_drops = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      light_packets += bench.flow_packets[light[r]];
+      light_drops += bench.flow_drops[light[r]];
+    end
+    $display("control: light flows on the counters of class 7 flows %0d packets, %0d dropped", light_packets,
+             light_drops);
+    if (light_packets != 4 * ROWS || light_drops < 4 * ROWS - 2)
+      bench.fail($sformatf("light flows on the counters of class 7 flows: expected %0d packets and nearly all dropped",
+                           4 * ROWS));
   endtask
 
   initial begin

@@ -696,6 +696,63 @@ module afd_top_tb;
     until_cycle(board.next_r + 60);
     snapshot();
     read_register(REG_STATUS, value);
+    control_counters(c);
+  endtask
+
+  task automatic read_counters(output logic [63:0] counts [PIPES]);
+    logic [31:0] low;
+    logic [31:0] high;
+    snapshot();
+    for (int p = 0; p < PIPES; p++) begin
+      read_register(REG_DROPS + 12'(8 * p), low);
+      read_register(REG_DROPS + 12'(8 * p + 4), high);
+      counts[p] = {high, low};
+    end
+  endtask
+
+  // Class 7 is never dropped, so a pipe whose flows are all of class 7 counts
+  // nothing, while a pipe that mixes classes 6 and 7 counts its class 6 drops
+  // whenever drop enable is on. The two halves of the pipes swap roles in the
+  // last phase. The probe follows a class 7 queue, which the controller still
+  // steps.
+  task automatic control_counters(input config_t c);
+    logic [5:0] mixed [6];
+    logic [63:0] first [PIPES];
+    logic [63:0] last [PIPES];
+    mixed = '{6'd6, 6'd7, 6'd14, 6'd15, 6'd62, 6'd63};
+    c.probe = {3'd5, 6'd15};
+    for (int phase = 0; phase < 3; phase++) begin
+      string counted;
+      c.enable = phase != 1;
+      push_config(c);
+      ahb_wait();
+      settle_interval();
+      commit();
+      board.make_flows(8, 8, 1500, 9000);
+      for (int p = 0; p < PIPES; p++) begin
+        for (int f = 0; f < 8; f++) begin
+          board.flow_queue[p][f] = ((p < 4) == (phase == 2)) ? mixed[f % 6] : {3'(f), 3'd7};
+        end
+      end
+      until_cycle(board.next_r + 60);
+      read_counters(first);
+      cycles(1000);
+      read_counters(last);
+
+      counted = "";
+      for (int p = 0; p < PIPES; p++) begin
+        bit mixing;
+        mixing = (p < 4) == (phase == 2);
+        counted = {counted, $sformatf(" %0d", last[p] - first[p])};
+        if (c.enable && mixing && last[p] == first[p])
+          board.fail($sformatf("pipe %0d mixes classes 6 and 7 with drop enable on, and its counter did not move", p));
+        if ((!c.enable || !mixing) && last[p] != first[p])
+          board.fail($sformatf("pipe %0d counted %0d drops with %s", p, last[p] - first[p],
+                               c.enable ? "class 7 flows alone" : "drop enable off"));
+      end
+      $display("snapshot: drop enable %0d, pipes %0s mixed, the others class 7 alone: drops between the two snapshots%s",
+               c.enable, (phase == 2) ? "0 to 3" : "4 to 7", counted);
+    end
   endtask
 
   task automatic test_depth();
@@ -1016,12 +1073,12 @@ module afd_top_tb;
     cycles(FAIR_DELAY + 4);
     for (int round = 0; round < 4 * ROWS; round++) begin
       wait_room(20);
-      for (int p = 0; p < PIPES; p++) board.hash_case(p, round % ROWS, 6'(board.random.next()));
+      for (int p = 0; p < PIPES; p++) board.hash_case(p, round % ROWS, dropping_queue(6'(board.random.next())));
       wait_directed();
     end
     for (int round = 0; round < 60; round++) begin
       wait_room(8);
-      for (int p = 0; p < PIPES; p++) board.minimum_case(p, 6'(board.random.next()));
+      for (int p = 0; p < PIPES; p++) board.minimum_case(p, dropping_queue(6'(board.random.next())));
       wait_directed();
     end
     covered = board.hash_coverage();
@@ -1048,7 +1105,7 @@ module afd_top_tb;
     cycles(FAIR_DELAY + 4);
     wait_room(COLLISION_HEAVY_PACKETS + COLLISION_LIGHT_PACKETS * board.kernel_size);
     board.recording = 1'b1;
-    for (int p = 0; p < PIPES; p++) board.collision_case(p, 6'(board.random.next()));
+    for (int p = 0; p < PIPES; p++) board.collision_case(p, dropping_queue(6'(board.random.next())));
     wait_directed();
     board.recording = 1'b0;
     board.collision_self_test();
