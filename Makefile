@@ -189,8 +189,14 @@ include scripts/spares.mk
 SLICE_FINAL_NETLIST := $(BUILD)/afd_slice/final/afd_slice.v
 TOP_FINAL_NETLIST := $(BUILD)/afd_top/final/afd_top.v
 
+# START DATABASES OF THE METAL FIX
+include scripts/start.mk
+
 # TIMING ECO
 include eco/eco.mk
+
+# METAL FIX
+include eco/fix.mk
 
 # VIEWS OF THE TOP
 include scripts/top_views.mk
@@ -200,6 +206,9 @@ include scripts/handoff.mk
 
 # TEST ROUND OF THE ECO FLOW
 include tests/eco_round/eco_round.mk
+
+# MUTANTS OF THE CONTROL CLASS
+include tests/control_class/control_class.mk
 
 # SIGN-OFF
 # SIGNOFF_DIR may name another folder of configurations, for a trial of a change
@@ -218,12 +227,14 @@ early-slice: $(SLICE_PLACED_DEF)
 early-top: $(TOP_PLACED_DEF)
 	signoff run $(SIGNOFF_DIR)/afd_top.toml --early $(TOP_PLACED_DEF)
 
-# The continuous-integration run: bench with mutants and coverage, the slice through placement
+# The continuous-integration run: bench with mutants and coverage, the control
+# class mutants, the slice through placement
 # and the proof of its netlist, the early checks of both levels, the floorplan,
 # SLVT, reset, scan and spare checks, and the runs that show those checks refusing bad
 # inputs.
 ci:
 	$(MAKE) bench
+	$(MAKE) control-class
 	$(MAKE) $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice-placed
 	$(MAKE) early-slice
@@ -233,7 +244,8 @@ ci:
 	$(MAKE) check-spares-placed
 	$(MAKE) check-spares-bad SPARES_BAD_DEF=$(SLICE_PLACED_DEF)
 
-# Every level to GDS first. Then each sign-off run and each check of make
+# Every database of both levels to GDS and views first, with the patches that
+# the sign-off compares. Then each sign-off run and each check of make
 # signoff is a step of its own, and steps run side by side where their inputs
 # allow: a revision's round 0 reads the parasitics of its base's sign-off,
 # and a top's levels check reads its slice's run. A step that fails is
@@ -253,11 +265,15 @@ signoff_run = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$(
 
 routed_simulations = $(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
 	TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
+	SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) TOP_SCAN_ORDER=$(START_TOP_SCAN_ORDER) \
 	-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST)
 
-SIGNOFF_STEPS := base-slice base-top base-flat base-routed base-simulations \
-	950-slice 950-database 950-top 950-flat 950-routed 950-simulations 950-frozen 950-equiv \
-	eco-slice eco-database eco-top eco-flat eco-routed eco-simulations eco-frozen eco-equiv \
+# The sign-off runs come first in the list, so that the three slices and then
+# the three tops take the jobs while the shorter checks wait.
+SIGNOFF_STEPS := base-slice 950-slice eco-slice base-top 950-database 950-top eco-database eco-top \
+	fix base-flat base-routed base-simulations \
+	950-flat 950-routed 950-simulations 950-frozen 950-equiv 950-reports \
+	eco-flat eco-routed eco-simulations eco-frozen eco-equiv eco-reports \
 	top-views eco-round-test
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
@@ -272,13 +288,17 @@ step-base-routed: step-base-top
 	@$(call signoff_step,base-routed,$(MAKE) check-routed check-spares check-spares-bad)
 step-base-simulations:
 	@$(call signoff_step,base-simulations,$(routed_simulations))
+step-fix:
+	@$(call signoff_step,fix,$(MAKE) fix fix-patch-bad)
 
 # $(call revision_steps,STEP,SUFFIX,SLICE_SIGNOFF,TOP_SIGNOFF,BAD_INPUT_TARGETS)
 define revision_steps
-step-$(1)-slice: step-base-slice
+step-$(1)-slice:
 	@$$(call signoff_step,$(1)-slice,$$(MAKE) eco-slice$(2) && $$(call signoff_run,$(3)))
-step-$(1)-database: step-base-top step-$(1)-slice
+step-$(1)-database: step-$(1)-slice
 	@$$(call signoff_step,$(1)-database,$$(MAKE) eco-top$(2))
+step-$(1)-reports: step-base-top step-$(1)-database
+	@$$(call signoff_step,$(1)-reports,$$(MAKE) eco-reports$(2))
 step-$(1)-top: step-$(1)-database
 	@$$(call signoff_step,$(1)-top,$$(call signoff_run,$(4)))
 step-$(1)-flat: step-$(1)-top
@@ -295,9 +315,8 @@ endef
 $(eval $(call revision_steps,950,-950,afd_slice_950,afd_top_950,,))
 $(eval $(call revision_steps,eco,,afd_slice_eco,afd_top_eco,check-frozen-bad,equiv-eco-bad))
 
-# The 900 MHz revision ships on the 950 MHz databases, which the 950 MHz
-# steps build, and the test round reads the 950 MHz constraints.
-step-eco-slice: step-950-slice
+# The 900 MHz revision ships on the 950 MHz databases, and the test round
+# reads the 950 MHz constraints.
 step-eco-database: step-950-database
 step-eco-round-test: step-base-slice step-950-slice
 	@$(call signoff_step,eco-round-test,$(MAKE) eco-round-test eco-round-test-bad)
@@ -305,7 +324,15 @@ step-eco-round-test: step-base-slice step-950-slice
 step-top-views: step-base-flat step-eco-flat step-950-flat
 	@$(call signoff_step,top-views,$(MAKE) check-top-views check-top-views-eco check-top-views-950 check-top-views-bad)
 
-signoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS)
+SIGNOFF_INPUTS := $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS) \
+	$(ECO950_SLICE_GDS) $(ECO950_SLICE_LEF) $(ECO950_SLICE_VIEW_LIBS) $(ECO_SLICE_LEF) $(ECO_SLICE_VIEW_LIBS) $(ECO950_TOP_GDS) \
+	$(FIX)/base/patch.tsv $(FIX)/eco/patch.tsv
+
+.PHONY: databases
+
+databases: $(SIGNOFF_INPUTS)
+
+signoff: $(SIGNOFF_INPUTS)
 	@rm -rf $(STEPS)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix step-,$(SIGNOFF_STEPS))
 	@failed=; for step in $(SIGNOFF_STEPS); do \

@@ -129,18 +129,20 @@ $(2)/afd_slice/round0/summary.txt: $(2)/afd_slice/round0/inputs.sha256
 	@echo "round 0 of afd_slice at $(4), reports in $$(@D)"
 	@$$(call eco_report,afd_slice,$$(@D),$(SLICE_FINAL_NETLIST),$(ECO_SLICE_SPEF),$$($(1)_SLICE_FUNC_SDC),$$(afd_slice_SHIFT_SDC),,$(4))
 
-$(1)_afd_slice_ROUND_OUTPUTS := $(2)/afd_slice/round0/summary.txt
+# Round 0 reads the base's sign-off, so the revision's database does not
+# wait for it: eco-reports times it.
+$(1)_afd_slice_ROUND_OUTPUTS :=
 ifeq ($(9),)
 $(1)_SLICE_RESULTS := $(2)/afd_slice
-$(1)_afd_slice_LAST := $(SLICE_PNR)/final
-$(1)_afd_slice_LAST_SPEF := $(ECO_SLICE_SPEF)
+$(1)_afd_slice_LAST := $$(or $$($(1)_SLICE_DATABASE),$(SLICE_PNR)/final)
+$(1)_afd_slice_LAST_SPEF := $$(if $$($(1)_SLICE_DATABASE),$$($(1)_SLICE_DATABASE)/afd_slice.spef,$(ECO_SLICE_SPEF))
 $$(foreach round,$$($(1)_SLICE_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_slice,$$(round),eco/afd_slice_$(5)_$$(round).tcl,$$($(1)_SLICE_FUNC_SDC),,,,,$(4))))
 
 # The revision's database is its last round's, or the base's when it took
 # none. Its GDS is merged again from its own DEF.
-$(1)_SLICE_SPEF_SOURCE := $$(if $$($(1)_SLICE_ROUNDS),$$($(1)_afd_slice_LAST_SPEF),$(SLICE_PNR)/final/afd_slice.spef)
+$(1)_SLICE_SPEF_SOURCE := $$(if $$($(1)_SLICE_ROUNDS)$$($(1)_SLICE_DATABASE),$$($(1)_afd_slice_LAST_SPEF),$(SLICE_PNR)/final/afd_slice.spef)
 
-$(2)/afd_slice/inputs.sha256: $$($(1)_afd_slice_ROUND_OUTPUTS) FORCE
+$(2)/afd_slice/inputs.sha256: $$($(1)_afd_slice_ROUND_OUTPUTS) $$(if $$($(1)_SLICE_DATABASE),$$(foreach file,odb def v spef,$$($(1)_SLICE_DATABASE)/afd_slice.$$(file))) FORCE
 	@$$(call stamp,$$@,$$($(1)_afd_slice_ROUND_OUTPUTS) $$(foreach file,odb def v,$$($(1)_afd_slice_LAST)/afd_slice.$$(file)) $$($(1)_SLICE_SPEF_SOURCE),$$($(1)_SLICE_ROUNDS))
 
 $(2)/afd_slice/final/afd_slice.odb $(2)/afd_slice/final/afd_slice.def $(2)/afd_slice/final/afd_slice.v $(2)/afd_slice/final/afd_slice.spef &: $(2)/afd_slice/inputs.sha256 $$($(1)_SLICE_SPEF_SOURCE)
@@ -184,16 +186,16 @@ $(2)/afd_top/round0/summary.txt: $(2)/afd_top/round0/inputs.sha256
 	@echo "round 0 of afd_top at $(4), reports in $$(@D)"
 	@$$(call eco_report,afd_top,$$(@D),$(TOP_FINAL_NETLIST),$(ECO_TOP_SPEF),$$($(1)_TOP_FUNC_SDC),$$(afd_top_SHIFT_SDC),$$($(1)_TOP_VIEWS),$(4))
 
-$(1)_afd_top_ROUND_OUTPUTS := $(2)/afd_top/round0/summary.txt
+$(1)_afd_top_ROUND_OUTPUTS :=
 ifeq ($(9),)
 $(1)_TOP_RESULTS := $(2)/afd_top
-$(1)_afd_top_LAST := $(TOP_PNR)/final
-$(1)_afd_top_LAST_SPEF := $(ECO_TOP_SPEF)
+$(1)_afd_top_LAST := $$(or $$($(1)_TOP_DATABASE),$(TOP_PNR)/final)
+$(1)_afd_top_LAST_SPEF := $$(if $$($(1)_TOP_DATABASE),$$($(1)_TOP_DATABASE)/afd_top.spef,$(ECO_TOP_SPEF))
 $$(foreach round,$$($(1)_TOP_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_top,$$(round),eco/afd_top_$(5)_$$(round).tcl,$$($(1)_TOP_FUNC_SDC),SLICE_LEF=$$($(1)_SLICE_LEF) $$($(1)_TOP_VIEWS),$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS),$$($(1)_TOP_VIEWS),$(4))))
 
-$(1)_TOP_SPEF_SOURCE := $$(if $$($(1)_TOP_ROUNDS),$$($(1)_afd_top_LAST_SPEF),$(TOP_PNR)/final/afd_top.spef)
+$(1)_TOP_SPEF_SOURCE := $$(if $$($(1)_TOP_ROUNDS)$$($(1)_TOP_DATABASE),$$($(1)_afd_top_LAST_SPEF),$(TOP_PNR)/final/afd_top.spef)
 
-$(2)/afd_top/inputs.sha256: $$($(1)_afd_top_ROUND_OUTPUTS) FORCE
+$(2)/afd_top/inputs.sha256: $$($(1)_afd_top_ROUND_OUTPUTS) $$(if $$($(1)_TOP_DATABASE),$$(foreach file,odb def v spef,$$($(1)_TOP_DATABASE)/afd_top.$$(file))) FORCE
 	@$$(call stamp,$$@,$$($(1)_afd_top_ROUND_OUTPUTS) $$(foreach file,odb def v,$$($(1)_afd_top_LAST)/afd_top.$$(file)) $$($(1)_TOP_SPEF_SOURCE),$$($(1)_TOP_ROUNDS))
 
 $(2)/afd_top/final/afd_top.odb $(2)/afd_top/final/afd_top.def $(2)/afd_top/final/afd_top.v $(2)/afd_top/final/afd_top.spef &: $(2)/afd_top/inputs.sha256 $$($(1)_TOP_SPEF_SOURCE)
@@ -215,13 +217,15 @@ $(1)_TOP_GDS := $$($(1)_TOP_RESULTS)/final/afd_top.gds
 $(1)_TOP_NETLIST := $$($(1)_TOP_RESULTS)/final/afd_top.v
 
 # TARGETS
-.PHONY: eco$(6) eco-slice$(6) eco-top$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) check-spares-eco$(6) routed-simulations-eco$(6)
+.PHONY: eco$(6) eco-slice$(6) eco-top$(6) eco-reports$(6) check-frozen$(6) equiv-eco$(6) flat-timing-eco$(6) check-routed-eco$(6) check-spares-eco$(6) routed-simulations-eco$(6)
 
 eco-slice$(6): $$($(1)_SLICE_GDS) $$($(1)_SLICE_LEF) $$($(1)_SLICE_VIEW_LIBS) $$($(1)_afd_slice_ROUND_OUTPUTS)
 
 eco-top$(6): $$($(1)_TOP_GDS) $$($(1)_afd_top_ROUND_OUTPUTS)
 
 eco$(6): eco-slice$(6) eco-top$(6)
+
+eco-reports$(6): $$($(1)_SLICE_ROUND0) $$($(1)_TOP_ROUND0) $$($(1)_afd_slice_ROUND_OUTPUTS) $$($(1)_afd_top_ROUND_OUTPUTS)
 
 # FROZEN MACROS AND GRID
 # Sign-off's frozen check covers ports, logic, clock tree, pins and outline.
@@ -256,6 +260,7 @@ check-spares-eco$(6):
 routed-simulations-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST)
 	@$$(MAKE) --no-print-directory scan-shift-slice scan-shift-top reset-x-placed \
 		SLICE_PLACED_NETLIST=$$($(1)_SLICE_NETLIST) TOP_PLACED_NETLIST=$$($(1)_TOP_NETLIST) \
+		SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) TOP_SCAN_ORDER=$(START_TOP_SCAN_ORDER) \
 		SCAN_SHIFT=$(2)/scan_shift RESET_X=$(2)/reset_x -o $$($(1)_SLICE_NETLIST) -o $$($(1)_TOP_NETLIST)
 endef
 
@@ -279,8 +284,15 @@ check_frozen_revision = mkdir -p $(CHECKS) && failed= && \
 	if [ -n "$$failed" ]; then echo "check-frozen fails"; exit 1; fi
 
 # 950 MHZ
-ECO950_SLICE_ROUNDS := round1
-ECO950_TOP_ROUNDS := round1
+# Release 2.0 built the ECO database in one round a level, by the scripts
+# eco/afd_slice_950_round1.tcl and eco/afd_top_950_round1.tcl, which the
+# start databases run from release 2.0's commit. Release 2.1 ships that
+# database with the metal fix (eco/fix.mk) at the slice, and unchanged at the
+# top, so no round runs here.
+ECO950_SLICE_ROUNDS :=
+ECO950_TOP_ROUNDS :=
+ECO950_SLICE_DATABASE := $(BUILD)/fix/eco/final
+ECO950_TOP_DATABASE := $(START_ECO_TOP)
 $(eval $(call eco_revision,ECO950,$(BUILD)/eco_950,eco/afd_950mhz.patch,950 MHz,950,-950,afd_slice_950,afd_top_950))
 
 # 900 MHZ

@@ -85,6 +85,31 @@ foreach row [lsort -index 1 [lsort -index 0 $rows]] {
 }
 close $file
 
+# PATHS THROUGH A FIX
+# The worst path through each net that a metal fix added, when ECO_THROUGH
+# gives their pattern.
+if {[info exists ::env(ECO_THROUGH)] && $::env(ECO_THROUGH) ne ""} {
+  set file [open ${prefix}_through.tsv w]
+  puts $file [join {net kind slack_ps startpoint endpoint} \t]
+  set through [get_nets -quiet $::env(ECO_THROUGH)]
+  if {![llength $through]} {
+    error "timing report: no net matches $::env(ECO_THROUGH)"
+  }
+  foreach net $through {
+    set name [get_full_name $net]
+    foreach {kind delay} {setup max hold min} {
+      set path [find_timing_paths -through $net -path_delay $delay]
+      if {$path eq ""} {
+        puts $file [join [list $name $kind none] \t]
+        continue
+      }
+      puts $file [join [list $name $kind [format %.1f [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+  }
+  close $file
+}
+
 # CHANGEABLE INSTANCES
 # The budget of the ECO counts every instance but fillers, tap cells and
 # spares, so the register files and, at the top, the slices are in it. Spares

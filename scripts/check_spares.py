@@ -149,9 +149,19 @@ def main():
             if len(kinds.get(kind, [])) != wanted.get(kind, 0):
                 faults.append("cluster %s has %d %s, not %d" % (cluster, len(kinds.get(kind, [])), kind, wanted.get(kind, 0)))
 
+    # USED SPARES
+    # A spare that a fix has connected drives a net of its own. It stays in
+    # the plan's mix, share and reach, but leaves the list and the remaining
+    # reach.
+    used = sorted(name for name, (master, status, x, y, orient) in components.items()
+                  if name.startswith("spare_") and not name.endswith("_tie")
+                  and any(pins.get((name, pin)) is not None for pin in masters[master]["outputs"]))
+    if used:
+        lines.append("used by a fix: %d spares (%s)" % (len(used), ", ".join(used)))
+
     # TIES AND OPEN OUTPUTS
     for name, (master, status, x, y, orient) in components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or name in used:
             continue
         cluster = name.split("_")[1]
         tie = "spare_%s_low" % cluster
@@ -213,6 +223,7 @@ def main():
     lines.append("reach: largest and mean Manhattan distance to the nearest spare of each kind, limit %.1f um" % args.reach)
     if logic_only:
         lines.append("clusters without flip-flops, having no register in reach: %s" % " ".join(logic_only))
+    remaining = []
     for kind in list(mix):
         sources = registers if kind == "flop" else logic
         places = [centre(name) for kinds in clusters.values() for name in kinds.get(kind, [])]
@@ -235,6 +246,24 @@ def main():
             kind, len(places), len(sources), "registers" if kind == "flop" else "cells", worst, worst_cell, mean, verdict))
         if worst > args.reach:
             faults.append("%s is %.1f um from the nearest %s spare" % (worst_cell, worst, kind))
+
+        # The plan's reach counts every spare. After a fix the remaining
+        # spares' reach is reported, and a kind that the fix pushed past the
+        # limit is named, not failed.
+        free = [centre(name) for kinds in clusters.values() for name in kinds.get(kind, []) if name not in used]
+        if len(free) < len(places):
+            if not free:
+                remaining.append("  %-10s no spare left" % kind)
+                continue
+            far = max(sources, key=lambda name: min(abs(centre(name)[0] - sx) + abs(centre(name)[1] - sy) for sx, sy in free))
+            x, y = centre(far)
+            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in free)
+            remaining.append("  %-10s %3d left, largest %5.1f um (%s)  %s" % (
+                kind, len(free), distance, far, "within the limit" if distance <= args.reach else "PAST THE LIMIT after the fix"))
+
+    if remaining:
+        lines.append("remaining reach of the kinds that a fix used, limit %.1f um" % args.reach)
+        lines.extend(remaining)
 
     # CLOCKS FOR THE SPARE FLIP-FLOPS
     # Each register's clock is traced from its CLK pin through buffers and
@@ -296,7 +325,7 @@ def main():
         out.write("instance\tmaster\tkind\tcluster\tx_um\ty_um\torientation\n")
         for cluster, kinds in sorted(clusters.items()):
             for kind, names in sorted(kinds.items()):
-                for name in sorted(names):
+                for name in sorted(name for name in names if name not in used):
                     master, status, x, y, orient = components[name]
                     out.write("%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\n" % (name, master, kind, cluster, x / float(units), y / float(units), orient))
 

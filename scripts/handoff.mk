@@ -7,6 +7,8 @@
 # its checksum and the run that made it. Parasitics come from the sign-off's
 # extraction, and each mode's constraints as the sign-off read them at SS.
 # Each database carries the list of its spare cells that the spare check wrote.
+# The slice's databases carry the patch of their metal fix, and the hand-off
+# the scripts that write and check such a patch.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
@@ -57,6 +59,7 @@ handoff:
 	@$(call handoff_database,base,afd_slice,$(SLICE_PNR)/final,afd_slice)
 	@$(call handoff_spares,base,afd_slice,$(SPARES))
 	@$(call handoff_views,base/afd_slice,afd_slice,afd_slice,$(SLICE_VIEWS))
+	@$(call handoff_put,$(HANDOFF)/base/afd_slice,$(FIX_BASE_PATCH),afd_slice_fix.tsv,committed patch $(FIX_BASE_PATCH))
 	@$(call handoff_database,base,afd_top,$(TOP_PNR)/final,afd_top)
 	@$(call handoff_spares,base,afd_top,$(SPARES))
 	@$(call handoff_views,base/afd_top,afd_top,afd_top,$(TOP_VIEWS))
@@ -64,11 +67,15 @@ handoff:
 	@$(call handoff_same_parasitics,afd_top_950,afd_top_eco)
 	@$(call handoff_database,eco,afd_slice,$(ECO950_SLICE),afd_slice_950)
 	@$(call handoff_spares,eco,afd_slice,$(ECO950)/spares)
+	@$(call handoff_put,$(HANDOFF)/eco/afd_slice,$(FIX_ECO_PATCH),afd_slice_fix.tsv,committed patch $(FIX_ECO_PATCH))
 	@$(call handoff_views,eco/afd_slice/900mhz,afd_slice,afd_slice_eco,$(ECO_SLICE_VIEWS))
 	@$(call handoff_views,eco/afd_slice/950mhz,afd_slice,afd_slice_950,$(ECO950_SLICE_VIEWS))
 	@$(call handoff_database,eco,afd_top,$(ECO950_TOP),afd_top_950)
 	@$(call handoff_spares,eco,afd_top,$(ECO950)/spares)
 	@$(call handoff_views,eco/afd_top/900mhz,afd_top,afd_top_eco,$(ECO_TOP_VIEW_DIR))
 	@$(call handoff_views,eco/afd_top/950mhz,afd_top,afd_top_950,$(ECO950_TOP_VIEW_DIR))
+	@mkdir -p $(HANDOFF)/scripts
+	@for script in scripts/spare_patch.py scripts/check_spares.py; do \
+		$(call handoff_put,$(HANDOFF)/scripts,$$script,$$(basename $$script),committed script $$script) || exit 1; done
 	@printf 'commit\t%s%s\n' "$$(git rev-parse --short HEAD)" "$$(git diff --quiet HEAD || echo ' with local changes')" >> $(HANDOFF)/manifest.tsv
 	@echo "hand-off in $(HANDOFF), $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 2)) files listed in $(HANDOFF)/manifest.tsv"

@@ -22,10 +22,20 @@ sdc = ["constraints/afd_slice_shift.sdc", "constraints/afd_slice_drive.sdc"]
 workload = "test=workload +period_ns=1.052"
 
 # FROZEN DESIGN
+# Release 2.1 is release 2.0's ECO database with the metal fix. The rounds'
+# changes against the base are counted by the project's own comparison.
 [frozen]
-start = "build/afd_slice/final/afd_slice.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the 950 MHz revision is a timing ECO of the signed-off slice: RTL, pins, macros, clock tree and grid stay as they are"
+start = "build/start-2.0/source/build/eco_950/afd_slice/final/afd_slice.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 2.1 changes release 2.0's ECO database of the slice in metal alone: cells, places, fill, clock tree, pins and outline stay as they were taped out"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11
+
+[[rebuilt]]
+built = "build/fix/eco/patch.tsv"
+committed = "eco/afd_slice_fix_eco.tsv"
 
 # 950 MHZ TARGETS
 # The specification's clock entry binds first, so the ECO's period is held by
@@ -35,7 +45,8 @@ figure = "period_ns"
 max = 1.052
 
 # At most 4% of the routed base's 12,890 instances without fillers and tap
-# cells may be added, resized or moved over all rounds.
+# cells may be added, resized or moved. Against release 2.0's ECO database
+# the fix changes none.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
