@@ -228,9 +228,10 @@ early-top: $(TOP_PLACED_DEF)
 	signoff run $(SIGNOFF_DIR)/afd_top.toml --early $(TOP_PLACED_DEF)
 
 # The continuous-integration run: bench with mutants and coverage, the control
-# class mutants, the slice through placement
-# and the proof of its netlist, the early checks of both levels, the floorplan,
-# SLVT, reset, scan and spare checks, and the runs that show those checks refusing bad
+# class mutants, the slice through placement and the proof of its netlist, the
+# early checks of both levels (the top's placement reads the views of release
+# 2.0's slice with the metal fix), the floorplan, SLVT, reset, scan and spare
+# checks, and the runs that show those checks and the patch check refusing bad
 # inputs.
 ci:
 	$(MAKE) bench
@@ -243,6 +244,7 @@ ci:
 	$(MAKE) reset-x reset-x-bad scan-shift-slice scan-shift-bad
 	$(MAKE) check-spares-placed
 	$(MAKE) check-spares-bad SPARES_BAD_DEF=$(SLICE_PLACED_DEF)
+	$(MAKE) fix-patch-bad
 
 # Every database of both levels to GDS and views first, with the patches that
 # the sign-off compares. Then each sign-off run and each check of make

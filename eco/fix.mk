@@ -69,7 +69,7 @@ endef
 
 # BASE
 FIX_BASE_PATCH := eco/afd_slice_fix_base.tsv
-$(eval $(call metal_fix,base,$(START_SLICE),$(START_SLICE_PARASITICS)/%c.spef,$(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(FIX_BASE_PATCH),870 MHz,flow))
+$(eval $(call metal_fix,base,$(START_SLICE),$(START_SLICE)/afd_slice.spef,$(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(FIX_BASE_PATCH),870 MHz,flow))
 
 # The fixed base is the slice's final database, in place of the flow's last
 # stage. Its constraints are release 2.0's, as the change touches none.

@@ -83,6 +83,14 @@ def read_def(path):
     return units, rows, components, nets, pins
 
 
+def cell_centre(components, masters, units, name):
+    master, status, x, y, orient = components[name]
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / float(units) + width / 2, y / float(units) + height / 2
+
+
 def read_mix(path):
     mix = {}
     with open(path) as handle:
@@ -211,11 +219,7 @@ def main():
 
     # REACH
     def centre(name):
-        master, status, x, y, orient = components[name]
-        width, height = masters[master]["size"]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        return x / float(units) + width / 2, y / float(units) + height / 2
+        return cell_centre(components, masters, units, name)
 
     # Flip-flop spares are measured from the registers, the other kinds from
     # every logic cell.

@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter
 
-from check_spares import read_def, read_lefs
+from check_spares import cell_centre, read_def, read_lefs
 
 SEARCH_KINDS = ("inv_small", "nand2", "nor2", "aoi21", "oai21", "xor2", "xnor2", "mux2")
 LARGEST_PART = 4
@@ -204,7 +204,7 @@ def depth(tree):
 # DECOMPOSITION
 # A target over far and near variables is written as f(g(far), near), which
 # holds when the far variables give at most two distinct rows.
-def decompose(target, far, near, count):
+def decompose(target, far, near):
     rows = {}
     for far_values in range(1 << len(far)):
         row = []
@@ -254,15 +254,10 @@ def main():
             words = line.rstrip("\n").split("\t")
             if line.startswith("#") or words[0] == "instance":
                 continue
-            spares[words[0]] = {"master": words[1], "kind": words[2], "cluster": words[3],
-                                "place": (float(words[4]), float(words[5]))}
+            spares[words[0]] = {"master": words[1], "kind": words[2], "cluster": words[3]}
 
     def centre(name):
-        master, _, x, y, orient = components[name]
-        width, height = masters[master]["size"]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        return x / float(units) + width / 2, y / float(units) + height / 2
+        return cell_centre(components, masters, units, name)
 
     def distance(first, second):
         return abs(first[0] - second[0]) + abs(first[1] - second[1])
@@ -337,11 +332,12 @@ def main():
             pins_of = layout.instances[variable[1]][1]
             return pins_of["QN"] if "QN" in pins_of else pins_of["Q"]
 
-        def signal_table(variable, part):
-            index = part.index(variables.index(variable))
-            value = column(index, len(part))
+        # A register's signal is its QN net where the cell has one, so its
+        # table is the complement of the state's column.
+        def signal_table(variable, position, count):
+            value = column(position, count)
             if variable[0] == "register" and "QN" in layout.instances[variable[1]][1]:
-                value = ~value & ((1 << (1 << len(part))) - 1)
+                value = ~value & ((1 << (1 << count)) - 1)
             return value
 
         supply = Counter()
@@ -359,22 +355,22 @@ def main():
             best = None
             for cluster in sorted({spare["cluster"] for spare in available.values()}):
                 members = [name for name, spare in available.items() if spare["cluster"] == cluster and name not in used]
-                supply = Counter(available[name]["kind"] for name in members)
-                if any(supply[kind] < count for kind, count in kinds.items()):
+                held = Counter(available[name]["kind"] for name in members)
+                if any(held[kind] < count for kind, count in kinds.items()):
                     continue
-                reach = max(distance(available[name]["place"], point) for name in members for point in points)
-                nearest = max(min(distance(available[name]["place"], point) for name in members) for point in points)
+                nearest = max(min(distance(centre(name), point) for name in members) for point in points)
                 if best is None or nearest < best[0]:
-                    best = (nearest, cluster, members, reach)
+                    best = (nearest, cluster, members)
             return best
 
         parts = []
         if far:
-            split = decompose(target, far, near, len(variables))
+            split = decompose(target, far, near)
             if split is None:
                 raise SystemExit("spare_patch: %s does not split into far and near parts" % register)
             inner, outer = split
-            far_signals = [(signal_table(variables[index], far), signal_net(variables[index])) for index in far]
+            far_signals = [(signal_table(variables[index], position, len(far)), signal_net(variables[index]))
+                           for position, index in enumerate(far)]
             choices = []
             for polarity in (0, 1):
                 inner_target = inner ^ ((1 << (1 << len(far))) - 1) if polarity else inner
@@ -399,7 +395,7 @@ def main():
         offset = 1 if far else 0
         near_signals = [(column(0, count), None)] if far else []
         for position, index in enumerate(near, offset):
-            near_signals.append((near_table(variables[index], position, count, layout), signal_net(variables[index])))
+            near_signals.append((signal_table(variables[index], position, count), signal_net(variables[index])))
         old_table = project(old, variables, near, count, offset)
         if old_table is None:
             raise SystemExit("spare_patch: the old next state of %s depends on far variables" % register)
@@ -424,7 +420,7 @@ def main():
             best = cluster_for(points, kinds)
             if best is None:
                 raise SystemExit("spare_patch: no cluster holds %s" % dict(kinds))
-            nearest, cluster, members, _ = best
+            nearest, cluster, members = best
             if nearest > args.reach:
                 raise SystemExit("spare_patch: the nearest cluster %s is %.1f um from the %s part of %s" % (cluster, nearest, name, register))
             pool = {kind: sorted(member for member in members if available[member]["kind"] == kind) for kind in kinds}
@@ -432,7 +428,7 @@ def main():
             output = next_net(args.prefix, counter)
             nets_of = [net if net is not None else inner_net for _, net in signals]
             connections = []
-            emit(tree, output, nets_of, pool, gates, available, connections, args.prefix, counter, used, spares)
+            emit(tree, output, nets_of, pool, gates, connections, args.prefix, counter, used)
             if long_net:
                 buffer = pool["buf_large"].pop(0)
                 used.add(buffer)
@@ -460,13 +456,6 @@ def main():
         print("FAULT " + fault)
     print("spare_patch: wrote %s, %d spare cells%s" % (args.out, len(used), ", refused" if faults else ""))
     return 1 if faults else 0
-
-
-def near_table(variable, position, count, layout):
-    value = column(position, count)
-    if variable[0] == "register" and "QN" in layout.instances[variable[1]][1]:
-        value = ~value & ((1 << (1 << count)) - 1)
-    return value
 
 
 def project(table, variables, kept, count, offset):
@@ -506,7 +495,7 @@ def next_net(prefix, counter):
     return "%s_%d" % (prefix, next(counter))
 
 
-def emit(tree, output, nets, pool, gates, available, connections, prefix, counter, used, spares):
+def emit(tree, output, nets, pool, gates, connections, prefix, counter, used):
     kind, children = tree
     instance = pool[kind].pop(0)
     used.add(instance)
@@ -516,7 +505,7 @@ def emit(tree, output, nets, pool, gates, available, connections, prefix, counte
             net = nets[child[1]]
         else:
             net = next_net(prefix, counter)
-            emit(child, net, nets, pool, gates, available, connections, prefix, counter, used, spares)
+            emit(child, net, nets, pool, gates, connections, prefix, counter, used)
         connections.append((instance, pin, net))
     connections.append((instance, output_pin, output))
 

@@ -24,15 +24,16 @@ START_DATABASES := $(START_SLICE) $(START_SLICE_VIEWS) $(START_TOP) $(START_ECO_
 	$(START_ECO_TOP) $(START_ECO900_SLICE_VIEWS)
 START_SPEFS := $(foreach folder,$(START_SLICE_PARASITICS) $(START_TOP_PARASITICS),$(foreach corner,SS TT FF,$(folder)/$(corner).spef))
 
-.PHONY: start-databases start-parasitics start-compare
+.PHONY: start-source start-slice start-databases start-parasitics start-compare
 
 # BUILD
 # Targets of the release commit's Makefile, named relative to its copy.
+START_SLICE_TARGETS := build/afd_slice/final/afd_slice.gds
 START_BASE_TARGETS := gds slice-views
 START_ECO_TARGETS := eco-slice-950 eco-top-950 \
 	$(addprefix build/eco/afd_slice/views/,afd_slice.lef afd_slice_SS.lib afd_slice_TT.lib afd_slice_FF.lib)
 
-start-databases:
+start-source:
 	@git cat-file -e '$(START_COMMIT)^{commit}' 2>/dev/null && git merge-base --is-ancestor $(START_COMMIT) HEAD 2>/dev/null \
 		|| { echo "start-databases: commit $(START_COMMIT) is not in the history of this checkout"; exit 1; }
 
@@ -47,6 +48,12 @@ start-databases:
 	@mkdir -p $(START_BUILD)
 	@test ! -L $(START_BUILD) || { echo "start-databases: $(START_BUILD) must be a folder, not a link"; exit 1; }
 
+# The slice's base alone, which the fix of the base and CI need.
+start-slice: start-source
+	@echo "start: base database of the slice, $$(date +%T)"
+	@$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=build $(START_SLICE_TARGETS)
+
+start-databases: start-source
 	@echo "start: base databases and slice views, $$(date +%T)"
 	@$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=build $(START_BASE_TARGETS)
 
@@ -120,18 +127,25 @@ start-compare:
 	test $$missing -eq 0
 
 # FILES THAT THE FIX READS
-# They are made by start-databases, once for each start commit, so that the
-# steps of make signoff, which run side by side, never start it twice.
+# They are made once for each start commit, before the steps of make signoff
+# run side by side, so that no step starts the build again. The slice's base
+# comes first and alone, since CI needs no more.
 START_SLICE_SCAN_ORDER := $(START_BUILD)/afd_slice/global/scan_chains.txt
 START_TOP_SCAN_ORDER := $(START_BUILD)/afd_top/global/scan_chains.txt
-START_FILES := $(foreach file,odb def v spef sdc gds,$(START_SLICE)/afd_slice.$(file) $(START_TOP)/afd_top.$(file)) \
+START_SLICE_FILES := $(foreach file,odb def v spef sdc gds,$(START_SLICE)/afd_slice.$(file)) \
+	$(START_BUILD)/afd_slice/synth/afd_slice.v $(START_SLICE_SCAN_ORDER)
+START_FILES := $(foreach file,odb def v spef sdc gds,$(START_TOP)/afd_top.$(file)) \
 	$(foreach file,odb def v spef gds,$(START_ECO_SLICE)/afd_slice.$(file) $(START_ECO_TOP)/afd_top.$(file)) \
-	$(START_BUILD)/afd_slice/synth/afd_slice.v $(START_SLICE_SCAN_ORDER) $(START_TOP_SCAN_ORDER)
+	$(START_TOP_SCAN_ORDER)
 
 $(START)/commit.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(START_COMMIT) | cmp -s - $@ || echo $(START_COMMIT) > $@
 
-$(START_FILES) &: $(START)/commit.txt
+$(START_SLICE_FILES) &: $(START)/commit.txt
+	@$(MAKE) --no-print-directory start-slice
+	@touch $(START_SLICE_FILES)
+
+$(START_FILES) &: $(START)/commit.txt $(START_SLICE_FILES)
 	@$(MAKE) --no-print-directory start-databases
 	@touch $(START_FILES)
