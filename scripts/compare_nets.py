@@ -20,6 +20,25 @@ def read_nets(path):
     return text[:match.start()] + text[match.end():], entries
 
 
+def wire_length(entry):
+    """Length of a net's routed segments in DEF units; RECT patches and vias add none."""
+    routing = entry.split("+ ROUTED", 1)
+    if len(routing) < 2:
+        return 0
+    total = 0
+    for path in re.split(r"\bNEW\b", routing[1]):
+        path = re.sub(r"RECT\s*\([^)]*\)", "", path)
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path):
+            if last is not None:
+                point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            else:
+                point = (int(x), int(y))
+            last = point
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -41,10 +60,13 @@ def main():
     if start_rest != patched_rest:
         faults.append("the DEF differs outside its NETS section")
 
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", start_rest, re.M).group(1))
     with open(args.report, "w") as handle:
-        handle.write("net\tstate\n")
+        handle.write("net\tstate\twire_before_um\twire_after_um\n")
         for name in changed:
-            handle.write("%s\t%s\n" % (name, "new" if name not in start else "routed again"))
+            before = wire_length(start[name]) / units if name in start else 0.0
+            handle.write("%s\t%s\t%.1f\t%.1f\n" % (name, "new" if name not in start else "routed again",
+                                                  before, wire_length(patched[name]) / units))
     for fault in faults:
         print("FAULT " + fault)
     print("compare_nets: %d nets routed again (%d new), %d other nets and everything outside the nets unchanged: %s" % (
