@@ -217,4 +217,83 @@ with spares.
      - low
      - The integration notes describe the fix as an ECO with its patch, its
        sign-off configuration with ``base_layers`` frozen and its proof.
-     - none until the first fix
+     - release 2.1's fix: ``[frozen]`` of the slice configurations and
+       ``make fix`` (C1 to C5 below)
+
+Review of the class 7 change
+----------------------------
+
+Release 2.1 never drops a descriptor of class 7 and makes the change in metal
+alone on release 2.0's databases (the specification's Share and drop rule and
+Spare cells sections, the integration notes' Release 2.1 section). The plan of
+the change was reviewed by a reader who had no part in it, against the routed
+2.0 slice, its spare list and OpenSTA runs on its 950 MHz database. The RTL
+change itself held in every case worked (class 7 with the drop enable
+toggling, the fair table's bypass, a fair word of 0xFFFF, an interval start,
+classes 6 and 7 back to back, reset), and exactly one next state changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - No cluster is within reach of all the logic. The queue registers sit at
+       the south edge (27.5, 16.8 um), the drop enable register at (11.8,
+       187.7) and ``u_share.enable2`` at (12.7, 161.7). A single cluster near
+       ``enable2`` puts about 143 um of wire on each queue register's output,
+       whose slew then reaches 396 ps against the 320 ps limit, and the fair
+       table's bypass path loses 239 ps.
+     - high
+     - The patch script splits a fix whose inputs lie out of reach: the class
+       is decoded in ``fill2`` beside the queue registers and driven north by
+       that cluster's ``buf_large``, and the next state is formed by one gate
+       of ``share`` beside ``enable2``. The specification's Spare cells
+       section states the rule.
+     - ``eco/afd_slice_fix_base.tsv``; ``make fix`` (paths through the new
+       nets at each clock); the sign-off's electrical check on the fixed
+       databases
+   * - C2
+     - With the RTL edited in place, the flow would synthesize, place and
+       route the slice again from the new RTL, and the sign-off and the
+       hand-off would judge and ship a layout that was never taped out.
+     - high
+     - The shipped databases come only from release 2.0's, rebuilt from its
+       commit, plus the patch. The flow's final stages are no longer
+       declared, and each slice configuration freezes ``base_layers``
+       against its own 2.0 layout. The RTL carries the change by intent: the
+       sign-off's ``rtl`` and ``equiv`` compare the fixed netlists with it.
+     - ``make start-databases``, ``start-compare``; ``[frozen]`` of
+       ``afd_slice``, ``afd_slice_eco``, ``afd_slice_950``
+   * - C3
+     - If the top configurations kept naming release 2.0's slice GDS and
+       views, the top merged with the fixed slice would never be signed off.
+     - medium
+     - The slice's fixed databases take the paths that the top
+       configurations name, its views are written again from them and the
+       top's GDS is merged again with the fixed slice.
+     - ``afd_top``, ``afd_top_eco`` and ``afd_top_950`` sign-off runs, flat
+       timing, ``make check-top-views``
+   * - C4
+     - The 950 MHz slice passed with +4.6 ps, and its next paths (+5.4 and
+       +5.9 ps, ``u_share.fraction4`` to ``scaled5``) lie beside the
+       ``share`` cluster. A metal-only change cannot win slack back, so new
+       wires there must not cost any.
+     - medium
+     - Every endpoint class of each fixed database is timed at each clock
+       before and after the fix, with the same extraction.
+     - ``make fix`` (``build/fix/*/summary.txt`` against
+       ``build/fix/*/start/summary.txt``); ``afd_slice_950`` sign-off
+   * - C5
+     - The frozen check with ``base_layers`` keeps cells, places and fill,
+       so a route that moved untouched wires would still pass.
+     - low
+     - A sign-off goal caps the rerouted nets at the 11 that the patch
+       touches, and a comparison of the nets with the start fails on any
+       other difference.
+     - goal ``nets_rerouted`` of the slice configurations;
+       ``scripts/compare_nets.py`` in ``make fix``

@@ -161,6 +161,39 @@ the same cells in the same places, fill included) and names the metal and via
 layers that may change. The sign-off's equivalence check then proves the fixed
 netlist against the patched RTL's synthesis.
 
+Release 2.1
+-----------
+
+Release 2.1 never drops a descriptor of class 7, the switch's network-control
+traffic (the specification's Share and drop rule section). The change is in the
+slice alone and comes after release 2.0 was taped out, so it is made in metal
+and vias on each slice database of release 2.0, the base and the ECO database.
+The changed next state is built from four spare cells: three in cluster
+``fill2`` beside the queue registers at the south edge, which decode the class
+and drive it north on a net of 159 um, and one AOI21 in cluster ``share``
+beside the register that takes the masked drop enable. No cell is added,
+removed, moved or resized, the used spares' inputs come off their tie net,
+fill stays, and every other wire is held: the slice's DEF differs from release
+2.0's in 11 nets alone. Every database of both levels ships as release 2.1.
+
+For the chip this changes:
+
+- ``afd_slice``: the netlist, DEF, GDS and SPEF (a few spare gates connected and
+  their nets routed again). The Liberty views are written again from the fixed
+  database. The changed path runs from register to register inside the slice,
+  so the port arcs are not expected to move beyond extraction noise, although
+  the tables' index points can differ. The top's view check holds them
+  against flat timing. The LEF abstract is byte for byte release 2.0's, and
+  the pins, their order and the outline do not change.
+- ``afd_top``: its own DEF, netlist and SPEF are those of release 2.0. Its GDS
+  is merged again with the fixed slice's, and flat timing, the top's views and
+  its checks are run again with the fixed slice.
+- Software: the register map is unchanged. The drop counters never count a
+  class-7 descriptor, since none is dropped.
+
+A chip floorplanned and routed with the abstracts of release 2.0 keeps them,
+and takes the new GDS, the slice's new netlist and the new timing views.
+
 Hand-off views
 --------------
 

@@ -656,6 +656,22 @@ The rule bounds the nearest spare of each kind only, so a fix is planned to
 fit one cluster: at most three register bits with the logic that the cluster
 holds, and fewer where each bit needs an enable or a reset. A second cluster can be up to about 40 um away in the slice.
 
+A fix whose inputs come from registers farther from the changed register than
+the reach is split in two. The inputs out of reach are combined first, in the
+cluster nearest to their registers, into one signal, and the cluster's
+``buf_large`` drives that signal to the cluster nearest to the changed
+register, where the rest of the next state is formed. This needs the next
+state to depend on the far inputs through one signal only, which the patch
+script checks. The first fix, in release 2.1, is of this kind: the class bits
+exist only in the cycle-1 queue registers at the south edge, and the drop
+enable pipeline starts at the north end of the slice, about 145 um away.
+
+Once a fix has used spares, the reach rule is still judged with every spare
+in place, used or not, since it bounds the plan and not what is left of it.
+The spare check then also reports the reach of the spares that remain, kind by
+kind, and names each kind that the fix has pushed past the limit. Used spares
+leave the spare list, so that the next fix cannot take them.
+
 .. list-table::
    :header-rows: 1
 

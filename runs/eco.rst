@@ -1002,3 +1002,171 @@ Hold at FF is +4.7 ps, on the scan input of chain 32 into its first
 flip-flop, against +13.5 ps on the old base. The new base's route step asks
 20 ps more hold of the depth-stream inputs (``spares.rst``), which were the
 worst before.
+
+Metal fix of release 2.1
+========================
+
+Release 2.1 never drops a descriptor of class 7 (the specification's Share and
+drop rule). Release 2.0's databases were taken as taped out, so the change is
+made on them in metal and vias alone, as a round of its own on each slice
+database: the base (870 MHz) and the ECO database (900 and 950 MHz). The top's
+own databases are release 2.0's. Figures below are from the main build at
+commit c293ef6 (run ``main-2.1``, ``build/fix``).
+
+Method
+------
+
+- ``make start-databases`` rebuilds release 2.0's databases of both levels
+  from commit 5892cef with that commit's flow and rounds. ``make
+  start-compare`` against the release run ``release-2.0`` found 54 files
+  identical and 15 different only in a SPEF date line, a log's run-time lines
+  or a stamp's checksum of such a SPEF. No database, DEF, GDS, netlist or view
+  differs.
+- The equivalence checker compared release 2.0's synthesis of the slice with
+  the new one, register by register. One point differs,
+  ``u_share.enable2$_DFF_P_:data``, with the queue registers
+  ``u_input.queue[0..2]`` and ``u_input.drop_enable`` as its leaves.
+- ``scripts/spare_patch.py`` computes the new next state from the new
+  synthesis and the old one from the routed netlist, as truth tables over those
+  registers. The queue registers lie at the south edge, about 145 um from
+  ``enable2``, out of the 30 um reach, so the next state is split into a part
+  over the queue bits and a part beside the register. Each part is mapped onto
+  the fewest spare gates by a search over trees of the spare kinds, and takes
+  the cluster nearest to the logic it serves. The old next state (the existing
+  inverter's output ``_12072_``) must be used, so that no cell is left
+  without a load.
+- ``eco/afd_slice_fix.tcl`` applies the kept patch (``eco/afd_slice_fix_base.tsv``,
+  ``eco/afd_slice_fix_eco.tsv``) in an incremental session, routes the nets
+  whose pins changed with every other net held, and ``scripts/compare_nets.py``
+  compares every net with the start.
+
+The patch
+---------
+
+Both databases take the same patch, since the timing rounds changed no spare
+and no net name::
+
+    # far part in cluster fill2: class7_fix_3 = nor2(_00399_, mux2(_00400_, _00400_, _00398_, _00398_)), driven across by its large buffer
+    # near part in cluster share: next state = aoi21(class7_fix_3, _12072_, _03021_)
+
+The ``mux2`` spare (AO22) serves as an OR of ``queue[2]`` and ``queue[0]``
+inverted (the queue registers have only QN), the NOR2 then gives ``queue[2:0]
+= 7``, and the AOI21 forms ``drop_enable & !(queue[2:0] = 7)`` from the
+inverter's output and the drop enable register's QN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - kind
+     - cluster
+     - serves
+     - distance
+   * - ``spare_fill2_mux2_0``
+     - AO22x1, LVT
+     - fill2
+     - ``u_input.queue[1]``
+     - 14.4 um
+   * - ``spare_fill2_nor2_0``
+     - NOR2x1, LVT
+     - fill2
+     - ``u_input.queue[1]``
+     - 14.2 um
+   * - ``spare_fill2_buf_large_0``
+     - BUFx4f, LVT
+     - fill2
+     - ``u_input.queue[1]``
+     - 14.6 um
+   * - ``spare_share_aoi21_0``
+     - AOI21x1, LVT
+     - share
+     - ``u_share.enable2``
+     - 16.0 um
+
+The patch script refuses a patch that names a cell missing from the spare
+list, and one whose AOI21 is taken from cluster ``fill5`` at the south edge,
+out of reach of ``enable2`` (``make fix-patch-bad``)::
+
+    FAULT line 4: spare_fill2_buf_large_9 is not in the spare list
+    FAULT line 18: spare_fill5_aoi21_0 is 145.8 um from u_share.enable2$_DFF_P_, out of the 30.0 um reach
+
+Routing
+-------
+
+On both databases the round routed 11 nets again, held 14,147, and ended
+with 0 violations and 0 antenna violations. The DEF differs from release
+2.0's in those 11 nets alone: every other net, every component and the power
+grid are unchanged, byte for byte (``build/fix/*/nets.tsv``). The fix adds
+255.2 um of wire, 159.4 um of it on the net across the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - what changed
+     - wire before
+     - wire after
+   * - ``_00398_``, ``_00399_``, ``_00400_``
+     - queue registers' QN, now also to the ``fill2`` spares
+     - 2.3, 2.2, 10.1 um
+     - 16.5, 15.8, 16.9 um
+   * - ``_03021_``
+     - drop enable register's QN, now also to the AOI21
+     - 11.9 um
+     - 42.3 um
+   * - ``_12072_``
+     - the inverter's output, moved from ``enable2`` to the AOI21
+     - 22.1 um
+     - 38.1 um
+   * - ``class7_fix_1`` to ``class7_fix_4``
+     - new: inside ``fill2``, across the slice, into ``enable2``
+     - 0
+     - 0.1, 0.8, 159.4, 16.2 um
+   * - ``spare_fill2_low``, ``spare_share_low``
+     - tie nets, which lost the used inputs
+     - 8.8, 9.3 um
+     - 7.8, 8.0 um
+
+New paths
+---------
+
+Every new path runs from a cycle-1 register (a queue register or the drop
+enable register) to ``enable2``, one full cycle. Timed with each database's
+own extraction, before and after the fix (``build/fix/*/summary.txt``,
+``*_through.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - database
+     - new paths, setup at SS
+     - new paths, hold at FF
+     - WNS before and after
+     - TNS before and after
+   * - 870 MHz
+     - base
+     - +774.9 ps
+     - +60.3 ps
+     - +51.4 and +51.4 ps
+     - 0 and 0
+   * - 900 MHz
+     - ECO
+     - +736.7 ps
+     - +58.8 ps
+     - +63.6 and +63.6 ps
+     - 0 and 0
+   * - 950 MHz
+     - ECO
+     - +677.7 ps
+     - +58.8 ps
+     - +4.6 and +4.6 ps
+     - 0 and 0
+
+No endpoint class moved in setup, at any clock. In hold, two classes moved by
+0.1 ps (ports +14.7 to +14.6 ps at 870 MHz, register files +18.7 to
++18.8 ps in the ECO database). The worst hold of the new paths is the drop
+enable register's own, through the AOI21's B input. These reports use the
+flow's extraction of the base, which reads setup 8 ps lower than the
+sign-off's (+51.4 against +59.4 ps); the sign-off's figures are in
+``signoff.rst``.

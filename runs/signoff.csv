@@ -18,7 +18,7 @@ afd_slice_950,bench_latency_cycles,12
 afd_slice_950,cell_area_um2,2096.6
 afd_slice_950,core_area_um2,9972.72
 afd_slice_950,die_area_um2,10721.5
-afd_slice_950,eco_changed_cells,31
+afd_slice_950,eco_changed_cells,0
 afd_slice_950,excepted_endpoints,0
 afd_slice_950,exceptions,4
 afd_slice_950,hold_slack_ns,0.01343
@@ -33,7 +33,7 @@ afd_slice_eco,bench_latency_cycles,12
 afd_slice_eco,cell_area_um2,2096.6
 afd_slice_eco,core_area_um2,9972.72
 afd_slice_eco,die_area_um2,10721.5
-afd_slice_eco,eco_changed_cells,31
+afd_slice_eco,eco_changed_cells,0
 afd_slice_eco,excepted_endpoints,0
 afd_slice_eco,exceptions,4
 afd_slice_eco,hold_slack_ns,0.01343

@@ -143,6 +143,13 @@ outline that follows from it is 597.888 x 300.240 um for `afd_top`
 51.840 x 206.820 um for `afd_slice` (10,722 um2), derived in the specification's
 floorplan section.
 
+Release 2.1 makes one change after the freeze. A descriptor of class 7
+(`desc_queue[2:0]` = 7) is never dropped, because that class carries the
+switch's network-control traffic. The slice masks the drop enable with the class
+in cycle 1, ahead of the share pipeline, so that one register's next state
+changes and the fix is made from spare cells in metal alone on the databases of
+release 2.0.
+
 ## Build and test
 
 The test command is
