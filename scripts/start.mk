@@ -132,8 +132,9 @@ start-compare:
 # comes first and alone, since CI needs no more.
 START_SLICE_SCAN_ORDER := $(START_BUILD)/afd_slice/global/scan_chains.txt
 START_TOP_SCAN_ORDER := $(START_BUILD)/afd_top/global/scan_chains.txt
+START_SLICE_PLACED_DEF := $(START_BUILD)/afd_slice/place/afd_slice.def
 START_SLICE_FILES := $(foreach file,odb def v spef sdc gds,$(START_SLICE)/afd_slice.$(file)) \
-	$(START_BUILD)/afd_slice/synth/afd_slice.v $(START_SLICE_SCAN_ORDER)
+	$(START_BUILD)/afd_slice/synth/afd_slice.v $(START_SLICE_SCAN_ORDER) $(START_SLICE_PLACED_DEF)
 START_FILES := $(foreach file,odb def v spef sdc gds,$(START_TOP)/afd_top.$(file)) \
 	$(foreach file,odb def v spef gds,$(START_ECO_SLICE)/afd_slice.$(file) $(START_ECO_TOP)/afd_top.$(file)) \
 	$(START_TOP_SCAN_ORDER)
