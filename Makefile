@@ -273,7 +273,7 @@ routed_simulations = $(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLIC
 	-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST)
 
 # The sign-off runs come first in the list, so that the three slices and then
-# the three tops take the jobs while the shorter checks wait.
+# the tops take the jobs while the shorter checks wait.
 SIGNOFF_STEPS := base-slice 950-slice eco-slice base-top 950-database 950-top eco-database eco-top \
 	fix base-flat base-routed base-simulations \
 	950-flat 950-routed 950-simulations 950-frozen 950-equiv 950-reports \
@@ -322,6 +322,11 @@ $(eval $(call revision_steps,eco,,afd_slice_eco,afd_top_eco,check-frozen-bad,equ
 # The 900 MHz revision ships on the 950 MHz databases, and the test round
 # reads the 950 MHz constraints.
 step-eco-database: step-950-database
+
+# A top's sign-off run grows to 18 GB, and three side by side ran out of the
+# machine's 47 GB (the 900 MHz top was killed), so the 900 MHz top waits for
+# the base's.
+step-eco-top: step-base-top
 step-eco-round-test: step-base-slice step-950-slice
 	@$(call signoff_step,eco-round-test,$(MAKE) eco-round-test eco-round-test-bad)
 
