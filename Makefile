@@ -248,8 +248,9 @@ ci:
 	$(MAKE) check-spares-placed SLICE_PLACED_DEF=$(START_SLICE_PLACED_DEF)
 	$(MAKE) check-spares-bad SPARES_BAD_DEF=$(SLICE_PLACED_DEF)
 
-# Every database of both levels to GDS and views first, with the patches that
-# the sign-off compares. Then each sign-off run and each check of make
+# Every database of both levels to GDS and views first, with both levels'
+# synthesis and the patches that the sign-off compares. Since the databases
+# come from release 2.0, nothing else builds the top's synthesis. Then each sign-off run and each check of make
 # signoff is a step of its own, and steps run side by side where their inputs
 # allow: a revision's round 0 reads the parasitics of its base's sign-off,
 # and a top's levels check reads its slice's run. A step that fails is
@@ -333,7 +334,7 @@ step-eco-round-test: step-base-slice step-950-slice
 step-top-views: step-base-flat step-eco-flat step-950-flat
 	@$(call signoff_step,top-views,$(MAKE) check-top-views check-top-views-eco check-top-views-950 check-top-views-bad)
 
-SIGNOFF_INPUTS := $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS) \
+SIGNOFF_INPUTS := $(SLICE_NETLIST) $(TOP_NETLIST) $(SLICE_GDS) $(SLICE_LEF) $(SLICE_VIEW_LIBS) $(TOP_GDS) \
 	$(ECO950_SLICE_GDS) $(ECO950_SLICE_LEF) $(ECO950_SLICE_VIEW_LIBS) $(ECO_SLICE_LEF) $(ECO_SLICE_VIEW_LIBS) $(ECO950_TOP_GDS) \
 	$(FIX)/base/patch.tsv $(FIX)/eco/patch.tsv
 
