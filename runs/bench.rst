@@ -16,19 +16,39 @@ run also passes in the four-state simulator.
      - mutants, all
      - mutants, control
    * - afd_slice
-     - 10
-     - 1.3 s
+     - 11
+     - 1.5 s
      - 100%
      - 12 cycles
-     - 29 of 30
-     - 19 of 20
+     - 30 of 30
+     - 20 of 20
    * - afd_top
-     - 10
-     - 0.9 s
+     - 12
+     - 1.2 s
      - 100%
      - 12 cycles
-     - 25 of 30 (bar 26)
-     - passes
+     - 28 of 30
+     - 20 of 20
+
+The figures are from the sign-off runs of the release attempt at commit
+c2256d3 (``attempt-2.1``). Line and branch coverage are 221 of 221 and 67 of
+67 in the slice, 556 of 556 and 201 of 202 at the top.
+
+Release 2.1 added the class 7 rule. The model marks a class-7 descriptor as
+never dropped and keeps its units in the sketch. The slice's ``control`` run
+sends 24 flows on queues 6, 7, 14, 15, 62, 63 and six others under load with
+the drop enable on, off, toggling every cycle and on again: 845 class-7
+packets, none dropped, against 344 of 620 in class 6 and 606 of 1,035 in the
+other classes. It puts a class-7 packet in each cycle from six before to six
+after an interval start, and checks that a class-7 flow's units raise the
+estimate of a light class-6 flow on the same counters (20 of 20 of its
+packets dropped). The top's ``snapshot`` run reads every drop counter over
+AHB-Lite before and after three committed phases: pipes 0 to 3 sending class
+7 alone count 0 drops while pipes 4 to 7 count 563 to 617, then all count 0
+with the drop enable off, then the roles swap. Two own mutants of the RTL,
+the exemption removed and class 6 exempted in its place, each fail both runs
+(``make control-class``, in CI). The top's run list was already at its
+limit of 12, so its class 7 checks sit in ``snapshot``.
 
 The slice bench first reached only 22 of 30, because a fault in one sketch row is
 hidden by the minimum over the rows. The ``rows`` run probes every word of every

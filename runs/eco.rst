@@ -1083,6 +1083,13 @@ inverter's output and the drop enable register's QN.
      - ``u_share.enable2``
      - 16.0 um
 
+The used spares and the registers that they serve, marked on the fixed
+slice (``make fix-picture``): the queue registers and ``fill2`` at the south
+edge, ``enable2`` and ``share`` near the north end.
+
+.. image:: afd_slice_fix.png
+   :width: 130px
+
 The patch script refuses a patch that names a cell missing from the spare
 list, and one whose AOI21 is taken from cluster ``fill5`` at the south edge,
 out of reach of ``enable2`` (``make fix-patch-bad``)::

@@ -578,6 +578,32 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - as the main build, byte for byte but the SPEF's date line
      - 5892cef
+   * - main-2.1
+     - slice, both databases, three clocks
+     - the metal fix in the main build (``make databases fix``): the start
+       databases, the patch, the round and the reports before and after at
+       each clock (``eco.rst``)
+     - new paths +774.9 (870 MHz), +736.7 (900 MHz), +677.7 (950 MHz)
+     - 0
+     - new paths +60.3 / +58.8 (FF)
+     - 0
+     - 0 in the round's route
+     - 4 spares, 11 nets, 255 um of wire
+     - c293ef6
+   * - attempt-2.1
+     - both, two databases, three clocks
+     - ``make signoff`` with ``--release`` from a clean clone (``signoff.rst``):
+       the three slices SIGNOFF PASS; the tops failed the checks that read
+       the top's synthesis, which the build no longer made, and the 900 MHz
+       top ran out of memory; the four checks passed once the synthesis was
+       made
+     - +59.4 / +101.3 (base), +63.6 (900 MHz slice), +4.6 / +11.9 (950 MHz)
+     - 0
+     - +13.4 / +4.8 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - the fixed slice databases as in main-2.1, byte for byte
+     - c2256d3
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

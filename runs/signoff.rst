@@ -792,3 +792,110 @@ manifest, whose last line names commit 5892cef: for each level the base
 database and the ECO database, each with its parasitics, its spare list
 (``afd_slice_spares.tsv``, ``afd_top_spares.tsv``, from the spare check of
 that database) and the constraints and views of every clock that it serves.
+
+Release 2.1 attempt
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran in
+a fresh clone of commit c2256d3 with an empty build folder, under the
+project's folder so that the lock item applies, from 08:18 UTC on 2026-12-27
+(run ``attempt-2.1``). It rebuilt release 2.0's databases from commit
+5892cef (49 minutes, of which 21 for the top's base parasitics and 20 for
+the ECO database's rounds), applied the metal fix to both slice databases,
+and started the steps at 09:10. The slices' sign-off runs took 14 minutes
+each, side by side::
+
+   SIGNOFF PASS afd_slice: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_950: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL afd_top (not signed off): 26 passed; failed: gatesim, size, equiv, record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL afd_top_950 (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: antenna, rebuilt, faults
+
+The three tops started together, and the 900 MHz top's run was killed by the
+kernel when the machine ran out of memory (its Python process held 17.9 GB,
+the other two 10 and 7.4 GB, with 36 MB left). The other two failed the
+checks that read the top's synthesis, which nothing in the build made any
+more: the top's final database is copied from release 2.0's, which no longer
+depends on it. Their other checks passed, DRC, LVS, timing and the levels
+check on the fixed slice included. Both faults are fixed: make signoff builds
+both levels' synthesis first (b710ccc), and the 900 MHz top waits for the
+base's (b37283f). In the same clone, the top's synthesis was then made (byte
+for byte release 2.0's) and the four checks that failed passed::
+
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  gatesim      24 of 24 items passed, 279 s
+   PASS  record       2 of 2 items passed, 0 s
+
+The slice configurations carry the frozen check against their own release
+2.0 layout, the goal on rerouted nets and the comparison of the kept patch
+with a rebuilt one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power at TT (mW)
+     - frozen against 2.0
+   * - afd_slice
+     - +59.4
+     - +13.4
+     - 94.0
+     - 0 added, 0 removed, 0 resized, 0 moved, 11 nets rerouted
+   * - afd_slice_eco
+     - +63.6
+     - +13.4
+     - 96.2
+     - the same
+   * - afd_slice_950
+     - +4.6
+     - +13.4
+     - 99.9
+     - the same
+   * - afd_top
+     - +101.3
+     - +4.8
+     - 760.5
+     - the top's databases are release 2.0's
+   * - afd_top_950
+     - +11.9
+     - +4.8
+     - 808.8
+     - 0 added, 4 resized, 0 moved against the top's base
+
+Every figure equals release 2.0's. The fixed databases of the clone equal the
+main build's byte for byte, the top's DEF and the slice's LEF equal release
+2.0's. The run took 187 minutes and ended with ``signoff fails: base-top
+950-top eco-top``; the other 23 of its 26 steps passed: the three slice runs, the fix and
+its bad patches, the routed scan shift and four-state reset simulations at
+every clock, the test round of the ECO code, check-routed and check-spares of
+both databases, the ECO database's frozen comparison with the base (31
+resized of 13,029 in the slice, 4 of 21,875 at the top), the netlist proofs
+against the base, the revisions' round 0, flat timing in every mode and
+corner at each clock, and the top's views against flat timing at all three
+clocks. Flat timing reads each level's sign-off extraction; at 900 MHz that
+was the killed run's, written before it was killed, of the database that 950
+MHz shares. Flat timing with the fixed slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup at SS
+     - hold at FF
+     - hold across a slice boundary at FF
+   * - 870 MHz
+     - +59.4 ps
+     - +6.5 ps (``scan_in[32]`` into the top)
+     - +16.3 ps
+   * - 950 MHz
+     - +4.6 ps
+     - +6.5 ps
+     - +16.3 ps
+
+Release 2.0 read +6.7 and +16.5 ps of hold at FF on the same top paths. The sign-off's
+frozen check refuses a start that equals the final layout ("frozen.start is
+the final layout itself", tried on the top's base), so the top's databases
+are shown to be release 2.0's by comparison of the files.

@@ -163,3 +163,43 @@ one of them, and it does:
 
   FAULT rebuffer203 is 38.1 um from the nearest inv_small spare
   FAULT rebuffer203 is 37.6 um from the nearest inv_large spare
+
+After the metal fix of release 2.1
+----------------------------------
+
+The fix of release 2.1 (``eco.rst``, Metal fix of release 2.1) used four
+spares of the slice, in two clusters: ``spare_fill2_mux2_0``,
+``spare_fill2_nor2_0`` and ``spare_fill2_buf_large_0`` beside the queue
+registers at the south edge, and ``spare_share_aoi21_0`` beside
+``u_share.enable2``. The same four are used in the base and in the ECO
+database. The spare check counts a spare as used once one of its outputs
+drives a net, leaves it out of the list (336 spares remain of 340) and of the
+tie and open-output checks, and keeps it in the plan's mix, share and reach,
+which are unchanged. It then reports the reach of what is left for each kind
+that a fix used::
+
+    used by a fix: 4 spares (spare_fill2_buf_large_0, spare_fill2_mux2_0, spare_fill2_nor2_0, spare_share_aoi21_0)
+    remaining reach of the kinds that a fix used, limit 30.0 um
+      buf_large   16 left, largest  34.9 um (u_input.tag\[5\]$_DFF_P_)  PAST THE LIMIT after the fix
+      nor2        33 left, largest  25.7 um (rebuffer663)  within the limit
+      aoi21       16 left, largest  30.5 um (hold1901)  PAST THE LIMIT after the fix
+      mux2        16 left, largest  35.2 um (u_input.tag\[5\]$_DFF_P_)  PAST THE LIMIT after the fix
+
+Three kinds now leave cells beyond the reach: the large buffer and the AO22
+near the descriptor port registers at the south-east, where ``fill2`` was the
+only cluster, and the AOI21 at the share pipeline. The next fix there takes
+them from ``fill7`` or ``south`` (about 35 um), or builds an AO22 from a NAND2
+pair and an AOI21 from a NOR2 and an inverter.
+
+The share of spares at placement
+--------------------------------
+
+CI used to run the spare check on the slice that the flow places from the
+current RTL. With the 2.1 RTL the cover step adds eight clusters for reach
+instead of seven, and 360 spares are 3.02% of the 11,907 placed instances,
+over the plan's 3% (``make check-spares-placed`` in the CI run of commit c2256d3).
+The routed instance count is about 9% higher, where 18 clusters would be
+about 2.8%, but the check at placement fails, and it stays failing: the
+shipped slice is release 2.0's layout, whose placement CI now checks
+(17 clusters, 2.84% of 11,989 placed instances, 2.61% routed). A new layout from the
+current RTL needs the cover rule revisited first.

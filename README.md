@@ -13,17 +13,23 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Release 2.0 adds spare cells to the base layers of both levels, so that a
+Release 2.0 added spare cells to the base layers of both levels, so that a
 functional fix after the base layers are taped out can be made in metal
 alone: 17 clusters (340 cells) in each slice and 28 clusters (509 cells) at
-the top, placed at the data flow's registers and wherever a logic cell would
-be out of reach. Each level again has two routed databases. The base database
-is signed off at 870 MHz. The ECO database is the base's after a timing ECO by
+the top. Each level has two routed databases. The base database is signed
+off at 870 MHz. The ECO database is the base's after a timing ECO by
 threshold voltage swaps (31 cells of the slice, 4 of the top), and it serves
-both 900 MHz and 950 MHz. The figures below come from the release run
-`release-2.0` at commit 5892cef (`runs/runs.rst`, `runs/signoff.rst`), which
-signs off all six configurations with `--release` and equals the main build
-(`main-2.0`) byte for byte.
+both 900 MHz and 950 MHz.
+
+Release 2.1 is the first such fix: a descriptor of class 7, the switch's
+network-control traffic, is never dropped. It is made on release 2.0's
+databases in metal and vias alone, with four spare cells in each slice
+database, and the top's own databases stay release 2.0's. Its release run is
+not made yet: the attempt at commit c2256d3 (`attempt-2.1`,
+`runs/signoff.rst`) signed off the three slice configurations with
+`--release`, but its three top runs failed for two faults of the build, since
+fixed. Figures below name the run that made them; the top's come from
+release 2.0, whose top databases 2.1 ships unchanged.
 
 ## Targets and results
 
@@ -38,15 +44,17 @@ files rest on their typical-only view and are estimates.
 | database | | base | ECO | ECO | |
 | decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.0` (5892cef) |
 | descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.0` (5892cef) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.0` (5892cef) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `attempt-2.1` (c2256d3), the same as `release-2.0` (5892cef) |
+| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | `attempt-2.1` (c2256d3), `make control-class` |
+| metal-only fix (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `attempt-2.1` (c2256d3), `make fix` (`runs/eco.rst`) |
 | core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `release-2.0` (5892cef) |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.7 ps | setup +63.6 ps, hold +6.7 ps | setup +4.6 ps, hold +6.7 ps | `release-2.0` (5892cef) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.5 ps | met in every mode and corner | setup +4.6 ps, hold +6.5 ps | `attempt-2.1` (c2256d3); `release-2.0` read hold +6.7 ps |
 | fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.0` (5892cef) |
 | static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `release-2.0` (5892cef) |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.0` (5892cef) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | slices `attempt-2.1` (c2256d3), tops `release-2.0` (5892cef) |
 | ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `release-2.0` (5892cef), `make check-frozen`, `check-frozen-950` |
 | SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.0` (5892cef) |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um; after the fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) and `attempt-2.1` (c2256d3) |
 | slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.0` (5892cef), `make check-spares` |
 | channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
 | keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
@@ -55,6 +63,71 @@ files rest on their typical-only view and are estimates.
 | routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
 | slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,934 logic cells) at ROWS = 5 | same | same | `release-2.0` (5892cef), `runs/rows.rst` |
 | block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `release-2.0` (5892cef) (`all_levels_cells`) |
+
+## Release 2.1
+
+Release 2.1 never drops a descriptor of class 7 (`desc_queue[2:0]` = 7), the
+switch's network-control traffic (the specification's Share and drop rule).
+The slice masks its cycle-1 drop enable with the class, which changes one
+register's next state (`u_share.enable2`) and adds none. Release 2.0's
+databases were taken as taped out, so the change is made on them in metal
+alone: `make start-databases` rebuilds them from commit 5892cef, and they
+equal the release run `release-2.0` but for date lines. The equivalence
+checker finds the one changed register between the two syntheses, and
+`scripts/spare_patch.py` maps its new next state onto spares and writes the
+patch (`eco/afd_slice_fix_base.tsv`, `eco/afd_slice_fix_eco.tsv`): three
+spares of `fill2` beside the queue registers decode the class and drive it
+159 um north, and one AOI21 of `share` forms the new next state beside the
+register. The patch applies to the slice's base and ECO database as a round
+of its own, which routes 11 nets again and holds the other 14,421, so that
+the DEF differs from 2.0's in those nets alone (`runs/eco.rst`). The top's
+DEF, netlist and SPEF are 2.0's, its GDS merges the fixed slice, and the
+slice's LEF is 2.0's byte for byte. The plan of the change was reviewed
+(`doc/design_review.rst`, C1 to C5).
+
+Done:
+
+- RTL, specification, interface and integration notes; the model and both
+  benches follow the rule (slice run `control`, top run `snapshot`), and two
+  own mutants, the exemption removed and class 6 exempted, each fail both
+  runs (`make control-class`, in CI).
+- The start databases and the fix on both slice databases, with the patch
+  refused on two bad inputs (`make fix-patch-bad`, in CI).
+- In the release attempt at c2256d3 (`attempt-2.1`, a clean clone under the
+  project's folder, `--release`): `afd_slice`, `afd_slice_eco` and
+  `afd_slice_950` SIGNOFF PASS with the lock compared, each with its frozen
+  check against its own 2.0 layout (`base_layers`, clock tree, ports, pins,
+  pin order, outline: 0 cells added, removed, resized or moved, 11 nets
+  rerouted), equiv with the new synthesis, rtl with the new RTL and the kept
+  patch equal to the rebuilt one. Their figures equal release 2.0's.
+- In the same attempt, 23 of the 26 steps of `make signoff` passed, among
+  them flat timing with the fixed slice in every mode and corner at each
+  clock (hold +6.5 ps at FF, against +6.7 ps in 2.0), check-routed and
+  check-spares of both databases, the routed simulations, and the top's
+  views against flat timing at all three clocks. The slice's Liberty views
+  are written again from the fixed databases; their tables' index points
+  differ from 2.0's, and the top's view check holds their arcs.
+
+Open:
+
+- The release run of 2.1. In the attempt, all three top runs failed: the
+  build no longer made the top's synthesis, which its sign-off compares
+  (size, equiv and gate-level checks; the top's other 26 checks passed), and
+  three top runs side by side ran out of memory, so the 900 MHz top was
+  killed. Both are fixed (b710ccc, b37283f), and the top's new synthesis
+  equals 2.0's byte for byte.
+- The sign-off's frozen check refuses a start equal to the final layout
+  ("frozen.start is the final layout itself"), so the top's unchanged
+  databases are shown equal to 2.0's by comparison of the files, not by a
+  frozen check. The top's revisions keep their frozen check against the
+  top's base.
+- After the fix, the remaining spares of three kinds leave cells beyond the
+  30 um reach in the slice (`buf_large` 34.9 um, `aoi21` 30.5 um, `mux2`
+  35.2 um; `runs/spares.rst`).
+- The flow, run on the 2.1 RTL, places an 18th spare cluster in the slice
+  and its spares take 3.02% of the placed instances, over the plan's 3%
+  (`make check-spares-placed`); CI checks release 2.0's placement, which
+  ships.
 
 ## Release 2.0
 
@@ -161,12 +234,21 @@ both levels, takes the slice through placement and proves its netlist equal to
 the RTL, runs the early sign-off checks on both placed levels, the floorplan,
 SLVT, reset, scan and spare checks, and shows each of the project's own checks
 refusing a bad input. `.ci/run` installs what is missing and calls it with an empty home
-folder; it takes about 10 minutes.
+folder; it takes about 15 minutes. The top's placement in CI reads the views of
+the fixed slice, so CI rebuilds release 2.0's slice base from its commit and
+applies the fix to it, and also shows the patch check refusing bad patches.
 
-`make signoff` rebuilds both levels from the RTL to GDS and then runs each
-sign-off run and each of the project's own checks as a step, side by side where
-their inputs allow (`SIGNOFF_JOBS`, 3, with `SIGNOFF_CORES`, 4, for each
-sign-off run): the sign-off command on the slice and the top of each revision,
+`make signoff` first builds every database. Release 2.0's databases of both
+levels are rebuilt from commit 5892cef by that commit's own Makefile, flow and
+rounds (`make start-databases`, in `build/start-2.0`; the target fails when
+the commit is not in the checkout's history). The slice's base and ECO
+databases then take the metal fix (`eco/fix.mk`): the registers changed since
+2.0's synthesis, the kept patch checked against the spare list, the round that
+applies it, and the comparison of every net with the start. The top's
+databases are release 2.0's, merged again with the fixed slice's GDS. Then it
+runs each sign-off run and each of the project's own checks as a step, side by
+side where their inputs allow (`SIGNOFF_JOBS`, 3, with `SIGNOFF_CORES`, 4, for
+each sign-off run): the sign-off command on the slice and the top of each revision,
 flat timing across the hierarchy (`make flat-timing`), the routed floorplan
 targets (`make check-routed`), the spare check of each database (`make
 check-spares`), the scan shift and four-state reset simulations
@@ -174,12 +256,18 @@ of the routed netlists, and for the 900 MHz and 950 MHz revisions
 (`eco/eco.mk`) the shared ECO database, the comparison with the base
 (`make check-frozen`, `check-frozen-950`) and the netlist proofs against the
 base (`make equiv-eco`, `equiv-eco-950`), the test round of the ECO code
-(`make eco-round-test`), and last the check of the top's views. A failing step is recorded in `build/signoff_steps` and the others
+(`make eco-round-test`), the fix's reports and its patch check on bad
+inputs (`make fix fix-patch-bad`), the revisions' round 0 at their clocks
+(`make eco-reports`, `eco-reports-950`), and last the check of the top's views. A failing step is recorded in `build/signoff_steps` and the others
 still run. `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`
 then gathers the hand-off views.
 
-Other targets: `make base-classes` (worst paths by class at 870 MHz),
-`make eco-slice-950 eco-top-950` (the rounds of the ECO database), `make eco-round-test`, `make eco-pictures`,
+Other targets: `make databases` (every database, without the sign-off),
+`make start-compare REFERENCE=FOLDER` (the start databases against another
+build folder, file by file), `make fix-patches` (the patches as the script
+writes them now), `make fix-picture`, `make control-class` (the class 7
+mutants), `make base-classes` (worst paths by class at 870 MHz),
+`make eco-slice-950 eco-top-950` (the ECO database), `make eco-round-test`, `make eco-pictures`,
 `make top-views`, `make spare-pictures`, `make spare-stage`,
 `make synth-slice synth-top`, `make place-slice place-top`,
 `make route-slice slice-views route-top gds`, `make equiv-slice`, `make slvt`,
@@ -205,7 +293,7 @@ in `tools/README.rst`, with their versions and the step each one runs.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | floorplan, power grid, placement and check scripts |
 | `tools/` | make includes and scripts that hold the tools' commands |
-| `eco/` | the timing ECOs: constraint patches, round scripts and reports, make include |
+| `eco/` | the timing ECOs (constraint patches, round scripts and reports) and the metal fix (its patches and round), make includes |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
