@@ -604,6 +604,20 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - the fixed slice databases as in main-2.1, byte for byte
      - c2256d3
+   * - release-2.1
+     - both, two databases, three clocks
+     - one uninterrupted ``make signoff`` with ``--release`` from a clean
+       clone, 169 minutes (``signoff.rst``): SIGNOFF PASS for all six
+       configurations with the lock compared, the slices' frozen check
+       against their own 2.0 layout, every project step passes; ``make
+       handoff``, 72 files with the patches and the spare lists after the fix
+     - +59.4 / +101.3 (base), +63.6 / +70.9 (900 MHz), +4.6 / +11.9 (950 MHz)
+     - 0
+     - +13.4 / +4.8 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - the top's DEF and database as the start's from 5892cef, byte for byte
+     - 5d7428e
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),

@@ -899,3 +899,141 @@ Release 2.0 read +6.7 and +16.5 ps of hold at FF on the same top paths. The sign
 frozen check refuses a start that equals the final layout ("frozen.start is
 the final layout itself", tried on the top's base), so the top's databases
 are shown to be release 2.0's by comparison of the files.
+
+Release 2.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran
+once, without a break, in a fresh clone of commit 5d7428e with an empty build
+folder, under the project's folder so that the lock item applies, from 16:20
+to 19:10 UTC on 2026-12-27 (169 minutes, run ``release-2.1``; the largest
+process held 19.5 GB, and the machine's used memory peaked at about 32 GB of
+47).
+It rebuilt release 2.0's databases of both levels from commit 5892cef,
+synthesized both levels of the current RTL, applied the metal fix to both
+slice databases and started the steps at 16:57. The three slices' sign-off
+runs took 9 minutes side by side; the base top's and the 950 MHz top's took
+54 and 55 minutes side by side, and the 900 MHz top's, which waits for the
+base's, 52 minutes. The verdicts::
+
+   SIGNOFF PASS afd_slice: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_950: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS afd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS afd_top_950: 31 passed; not applicable: antenna, rebuilt, faults
+
+All six configurations pass under ``--release`` with the locked limits
+compared (the lock item passed in each), no pending row, and the record item
+comparing each run's figures with ``runs/signoff.csv``. In each slice
+configuration the rebuilt item found the kept patch equal to the one the
+fix step wrote in this run. The top's base has
+no frozen check: the sign-off refuses a start that equals the final layout,
+and the top's own layout is release 2.0's (below). Figures from each run's
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power at TT (mW)
+     - IR drop
+     - frozen
+   * - afd_slice
+     - +59.4
+     - +13.4
+     - 94.0
+     - 0.99%
+     - against its own 2.0 layout: 0 added, 0 removed, 0 resized, 0 moved, 11 nets rerouted
+   * - afd_slice_eco
+     - +63.6
+     - +13.4
+     - 96.2
+     - 1.02%
+     - the same
+   * - afd_slice_950
+     - +4.6
+     - +13.4
+     - 99.9
+     - 1.06%
+     - the same
+   * - afd_top
+     - +101.3
+     - +4.8
+     - 760.5
+     - 0.46%
+     - not applicable
+   * - afd_top_eco
+     - +70.9
+     - +4.8
+     - 778.4
+     - 0.47%
+     - against the top's base: 0 added, 0 removed, 4 resized, 0 moved
+   * - afd_top_950
+     - +11.9
+     - +4.8
+     - 808.8
+     - 0.50%
+     - the same
+
+Every figure equals release 2.0's and the attempt's (``attempt-2.1``). The
+slices' benches decide in every cycle with 12 cycles of latency, and their
+lines, branches, mutants and control mutants are at 100%; the top's branches
+are at 99.5% and its mutants at 93.3%.
+
+The project's steps all passed (``signoff: every step passed``)::
+
+   fix: the patch written for each slice database and applied; spare_patch refused both bad patches, as it should
+   flat timing passes in every mode and corner        (each clock; hold at FF +6.5 ps, +16.3 ps across a slice boundary)
+   check-routed passes                                 (each database)
+   check_spares: pass                                  (each database; used by a fix: 4 spares, remaining reach buf_large 34.9 um, aoi21 30.5 um, mux2 35.2 um PAST THE LIMIT after the fix)
+   check_spares refused a slice without cluster row1, as it should
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of each database)
+   afd_slice: of 13029 instances without fillers, tap cells and spares, 0 added, 31 resized, 0 moved, 31 distinct (0.24% of the base, 4% is 521)
+   afd_top: of 21875 instances without fillers, tap cells and spares, 0 added, 4 resized, 0 moved, 4 distinct (0.02% of the base, 4% is 875)
+   EQUIVALENT (mode strict)                            (both levels of the ECO database against the base, at each clock)
+   check_round: passes                                 (the test round on the routed slice; its bad round refused)
+   the views of afd_top, 870 MHz, agree with flat timing   (within 3.7 ps at SS, 1.4 ps at FF)
+   the views of afd_top, 900 MHz, agree with flat timing   (within 2.4 ps at SS, 1.4 ps at FF)
+   the views of afd_top, 950 MHz, agree with flat timing   (within 2.4 ps at SS, 1.4 ps at FF)
+
+Flat timing with the fixed slice, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup at SS
+     - hold at FF
+     - hold across a slice boundary at FF
+   * - 870 MHz
+     - +59.4 ps
+     - +6.5 ps
+     - +16.3 ps
+   * - 900 MHz
+     - +63.6 ps
+     - +6.5 ps
+     - +16.3 ps
+   * - 950 MHz
+     - +4.6 ps
+     - +6.5 ps
+     - +16.3 ps
+
+Inside the clone, the top's shipped DEF, netlist and database of both
+databases are byte for byte those that the same run rebuilt from commit
+5892cef, its sign-off SPEF files differ from the start's only in their date
+line, and the slice's LEF of each database equals the start's. The top's GDS
+differs from the start's, as it merges the fixed slice. The clone's files
+were not compared with another build: neither the main build of this commit
+nor release 2.0's run folder was on the machine when the run ended. The
+start databases' equality to release 2.0's files was shown at commit c293ef6
+(``runs/eco.rst``, ``make start-compare``).
+
+``make handoff`` in the same clone then gathered 72 files with their
+manifest, whose last line names commit 5d7428e: for each level the base
+database and the ECO database, each with its parasitics, its spare list as
+it stands after the fix (336 slice spares, 509 at the top), the constraints
+and views of every clock that it serves, the slice's kept patch of each
+database (``afd_slice_fix.tsv``), and the patch and spare-check scripts.

@@ -24,12 +24,10 @@ both 900 MHz and 950 MHz.
 Release 2.1 is the first such fix: a descriptor of class 7, the switch's
 network-control traffic, is never dropped. It is made on release 2.0's
 databases in metal and vias alone, with four spare cells in each slice
-database, and the top's own databases stay release 2.0's. Its release run is
-not made yet: the attempt at commit c2256d3 (`attempt-2.1`,
-`runs/signoff.rst`) signed off the three slice configurations with
-`--release`, but its three top runs failed for two faults of the build, since
-fixed. Figures below name the run that made them; the top's come from
-release 2.0, whose top databases 2.1 ships unchanged.
+database, and the top's own databases stay release 2.0's. Its release run
+(`release-2.1`, `runs/signoff.rst`), one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 5d7428e, signed off all
+six configurations. Figures below name the run that made them.
 
 ## Targets and results
 
@@ -42,19 +40,19 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.0` (5892cef) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.0` (5892cef) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `attempt-2.1` (c2256d3), the same as `release-2.0` (5892cef) |
-| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | `attempt-2.1` (c2256d3), `make control-class` |
-| metal-only fix (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `attempt-2.1` (c2256d3), `make fix` (`runs/eco.rst`) |
-| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `release-2.0` (5892cef) |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.5 ps | met in every mode and corner | setup +4.6 ps, hold +6.5 ps | `attempt-2.1` (c2256d3); `release-2.0` read hold +6.7 ps |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.1` (5d7428e), as in `release-2.0` (5892cef) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.1` (5d7428e), as in `release-2.0` (5892cef) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
+| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `release-2.1` (5d7428e); `make control-class` for the own mutants, in CI |
+| metal-only fix (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `release-2.1` (5d7428e), `make fix` (`runs/eco.rst`) |
+| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.5 ps | setup +63.6 ps, hold +6.5 ps | setup +4.6 ps, hold +6.5 ps | `release-2.1` (5d7428e); `release-2.0` read hold +6.7 ps |
 | fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.0` (5892cef) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `release-2.0` (5892cef) |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | slices `attempt-2.1` (c2256d3), tops `release-2.0` (5892cef) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
 | ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `release-2.0` (5892cef), `make check-frozen`, `check-frozen-950` |
 | SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.0` (5892cef) |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um; after the fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) and `attempt-2.1` (c2256d3) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um; after the fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) and `release-2.1` (5d7428e) |
 | slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.0` (5892cef), `make check-spares` |
 | channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
 | keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
@@ -79,8 +77,8 @@ patch (`eco/afd_slice_fix_base.tsv`, `eco/afd_slice_fix_eco.tsv`): three
 spares of `fill2` beside the queue registers decode the class and drive it
 159 um north, and one AOI21 of `share` forms the new next state beside the
 register. The patch applies to the slice's base and ECO database as a round
-of its own, which routes 11 nets again and holds the other 14,421, so that
-the DEF differs from 2.0's in those nets alone (`runs/eco.rst`). The top's
+of its own, which routes 11 nets again and holds the other 14,147 routed
+nets (the round's log), so that the DEF differs from 2.0's in those nets alone (`runs/eco.rst`). The top's
 DEF, netlist and SPEF are 2.0's, its GDS merges the fixed slice, and the
 slice's LEF is 2.0's byte for byte. The plan of the change was reviewed
 (`doc/design_review.rst`, C1 to C5).
@@ -93,29 +91,36 @@ Done:
   runs (`make control-class`, in CI).
 - The start databases and the fix on both slice databases, with the patch
   refused on two bad inputs (`make fix-patch-bad`, in CI).
-- In the release attempt at c2256d3 (`attempt-2.1`, a clean clone under the
-  project's folder, `--release`): `afd_slice`, `afd_slice_eco` and
-  `afd_slice_950` SIGNOFF PASS with the lock compared, each with its frozen
-  check against its own 2.0 layout (`base_layers`, clock tree, ports, pins,
-  pin order, outline: 0 cells added, removed, resized or moved, 11 nets
-  rerouted), equiv with the new synthesis, rtl with the new RTL and the kept
-  patch equal to the rebuilt one. Their figures equal release 2.0's.
-- In the same attempt, 23 of the 26 steps of `make signoff` passed, among
-  them flat timing with the fixed slice in every mode and corner at each
+- The release run (`release-2.1`, `runs/signoff.rst`): one uninterrupted
+  `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3` in a
+  clean clone of commit 5d7428e under the project's folder, with an empty
+  build folder, 169 minutes on 2026-12-27. All six configurations SIGNOFF
+  PASS with `--release` and the lock compared. `afd_slice`, `afd_slice_eco`
+  and `afd_slice_950` each carry the frozen check against their own 2.0
+  layout (`base_layers`, clock tree, ports, pins, pin order, outline: 0
+  cells added, removed, resized or moved, 11 nets rerouted), equiv with the
+  new synthesis, rtl with the new RTL and the kept patch equal to the
+  rebuilt one; the top's revisions keep their frozen check against the
+  top's base (4 cells resized). Every figure equals release 2.0's.
+- In the same run every step of `make signoff` passed: the fix and its bad
+  patches, flat timing with the fixed slice in every mode and corner at each
   clock (hold +6.5 ps at FF, against +6.7 ps in 2.0), check-routed and
-  check-spares of both databases, the routed simulations, and the top's
-  views against flat timing at all three clocks. The slice's Liberty views
-  are written again from the fixed databases; their tables' index points
-  differ from 2.0's, and the top's view check holds their arcs.
+  check-spares of both databases, the routed scan shift and four-state reset
+  simulations, the netlist proofs, the test round, and the top's views
+  against flat timing at all three clocks. The slice's Liberty views are
+  written again from the fixed databases; their tables' index points differ
+  from 2.0's, and the top's view check holds their arcs. `make handoff`
+  there gathered 72 files: the 2.1 databases, the kept patches, the patch
+  and spare-check scripts and the spare lists as they stand after the fix.
+- The attempt at c2256d3 (`attempt-2.1`) had failed the three top runs for
+  two faults of the build, both fixed before the release run: the top's
+  synthesis, which its sign-off compares, was no longer built (b710ccc), and
+  three top runs side by side ran out of memory (b37283f).
+- The benches were open for this change; from release 2.1 they are locked
+  again.
 
 Open:
 
-- The release run of 2.1. In the attempt, all three top runs failed: the
-  build no longer made the top's synthesis, which its sign-off compares
-  (size, equiv and gate-level checks; the top's other 26 checks passed), and
-  three top runs side by side ran out of memory, so the 900 MHz top was
-  killed. Both are fixed (b710ccc, b37283f), and the top's new synthesis
-  equals 2.0's byte for byte.
 - The sign-off's frozen check refuses a start equal to the final layout
   ("frozen.start is the final layout itself"), so the top's unchanged
   databases are shown equal to 2.0's by comparison of the files, not by a
