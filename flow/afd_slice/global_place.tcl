@@ -26,8 +26,14 @@ stitch_scan_chains clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_
 # control) edges. More clusters follow until every logic cell is within 28 um
 # of a target, 2 um inside the reach of 30 um, which leaves room for a
 # cluster's own spread.
+set rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {u_row\D*(\d+)\D.*u_sram_low} [$inst getName] -> row]} {
+    lappend rows $row
+  }
+}
 set targets {}
-for {set row 0} {$row < 5} {incr row} {
+foreach row [lsort -integer $rows] {
   set loop [lmap register {forward* stored* units* pick_* lanes* own*} {string cat u_row?$row?.u_sketch. $register}]
   lappend targets row$row {*}[register_centre $loop]
 }
