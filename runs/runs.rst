@@ -618,6 +618,17 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - the top's DEF and database as the start's from 5892cef, byte for byte
      - 5d7428e
+   * - rows3-global
+     - afd_slice
+     - global placement with ROWS = 3 (``rows.rst``): stopped in the spare
+       step at 425b348, passes with the rows taken from the netlist
+     - not timed
+     - 
+     - 
+     - not read
+     - not routed
+     - 7,736 cells, 260 spares in 13 clusters
+     - 985469e
 
 Records: ``rows.rst`` (the choice of ROWS and the cell counts), ``place.rst``
 (placement of both levels), ``bench.rst`` (testbenches and mutants),
