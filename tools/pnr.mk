@@ -48,7 +48,7 @@ $(eval $(call pnr_stage,afd_slice,place,place,$(SLICE_PNR)/global/afd_slice.odb 
 $(eval $(call pnr_stage,afd_slice,cts,cts,$(SLICE_PNR)/place/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
 $(eval $(call pnr_stage,afd_slice,route,route,$(SLICE_PNR)/cts/afd_slice.odb $(SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(SLICE_PNR_ENV)))
 # The final stage (flow/afd_slice/final.tcl: fill and extraction) made
-# release 2.0's database. Release 2.1 ships that database with a metal fix,
+# release 2.0's database. The slice ships that database with a metal fix,
 # which eco/fix.mk writes into the final folder, so the stage is not declared.
 
 # Views of the routed slice, one corner a session, from the mode constraints
@@ -74,8 +74,7 @@ $(eval $(call pnr_stage,afd_top,global,global_place,$(TOP_PNR)/pdn/afd_top.odb $
 $(eval $(call pnr_stage,afd_top,place,place,$(TOP_PNR)/global/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 $(eval $(call pnr_stage,afd_top,cts,cts,$(TOP_PNR)/place/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 $(eval $(call pnr_stage,afd_top,route,route,$(TOP_PNR)/cts/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
-# As for the slice, release 2.1 ships release 2.0's top database, which
-# eco/fix.mk copies into the final folder.
+$(eval $(call pnr_stage,afd_top,final,final,$(TOP_PNR)/route/afd_top.odb $(TOP_SDC_FUNC) $(TOP_SDC_DRIVE) $(TOP_PNR_VIEWS),$(TOP_PNR_ENV)))
 
 # TARGETS
 .PHONY: place-slice-global place-slice slice-views place-top place route-slice route-top route \
