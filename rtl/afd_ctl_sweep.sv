@@ -32,6 +32,8 @@ module afd_ctl_sweep
   logic                  sweep_full;
   logic [WAIT_W-1:0]     open_wait;
   logic                  sweep_open;
+  logic                  sweep_ready;
+  logic                  closing;
   logic                  overrun;
   logic [DEPTH_W-1:0]    request_depth;
   logic [QUEUE_ID_W-1:0] line_queue [ROUND_TRIP];
@@ -67,7 +69,18 @@ module afd_ctl_sweep
   // SWEEP
   assign sweep_full = accept && taken == TAKEN_W'(QUEUES - 1);
   assign sweep_open = open_wait == WAIT_W'(1);
-  assign overrun = interval_start && depth_ready && !sweep_full;
+
+  // A sweep closed by an interval start is judged one cycle later, once the sample
+  // taken in the start cycle has passed the record, since that sample may end it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else begin
+      closing <= interval_start && depth_ready;
+    end
+  end
+
+  assign overrun = closing && !sweep_full && taken != TAKEN_W'(QUEUES);
 
   always_ff @(posedge clk) begin
     if (!rst_n || sweep_open) begin
@@ -89,13 +102,17 @@ module afd_ctl_sweep
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      depth_ready <= 1'b0;
+      sweep_ready <= 1'b0;
     end else if (sweep_open) begin
-      depth_ready <= 1'b1;
+      sweep_ready <= 1'b1;
     end else if (interval_start || sweep_full) begin
-      depth_ready <= 1'b0;
+      sweep_ready <= 1'b0;
     end
   end
+
+  // The core reset asserts at once, while the register clears only at the next edge,
+  // so the port is gated to take no sample in the cycle in which rst_n falls.
+  assign depth_ready = sweep_ready && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
