@@ -97,6 +97,12 @@ package afd_top_bench_pkg;
     logic [19:0] depth;
   } sample_t;
 
+  typedef struct {
+    longint cycle;
+    logic [8:0] queue;
+    logic [19:0] depth;
+  } timed_sample_t;
+
   // A probe takes the length that puts its decision right at the drop edge:
   // EDGE_BELOW keeps it one estimate unit short of a drop, EDGE_AT drops with
   // one unit to spare.
@@ -364,6 +370,7 @@ package afd_top_bench_pkg;
     longint stall_from;
     longint stall_to;
     sample_t depth_list [$];
+    timed_sample_t depth_plan [$];   // offered in their own cycles, ready or not
     directed_t directed [PIPES][$];
     bit hash_cover [PIPES][ROWS][64];
     int probes_total;
@@ -551,7 +558,7 @@ package afd_top_bench_pkg;
     function void fail(input string message);
       errors++;
       if (errors <= report_limit) begin
-        $display("ERROR cycle %0d hclk %0d (%s): %s", cycle, hcycle, phase, message);
+        $error("cycle %0d hclk %0d (%s): %s", cycle, hcycle, phase, message);
       end
     endfunction
 
@@ -737,8 +744,10 @@ package afd_top_bench_pkg;
       steps_taken++;
       writes.push_back('{cycle + FAIR_DELAY, int'(queue[8:6]), queue[5:0], controller.fair_of(queue),
                          controller.state[queue]});
+      // When the 512th queue is taken in R - 18, the last cycle before the close,
+      // depth_ready still falls in R - 17.
       if (controller.distinct == ALL_QUEUES) begin
-        ready_until = cycle + 1;
+        if (cycle + 1 < ready_until) ready_until = cycle + 1;
         sweeps_completed++;
       end
     endfunction
@@ -921,6 +930,18 @@ package afd_top_bench_pkg;
         o_depth_valid = 1'b1;
         o_depth_queue = 9'(held_queue);
         o_depth_value = scheduled_depth;
+        return;
+      end
+      if (depth_plan.size() > 0 && depth_plan[0].cycle < cycle) begin
+        fail($sformatf("bench: depth sample planned for cycle %0d was not offered", depth_plan[0].cycle));
+        depth_plan.delete();
+      end
+      if (depth_plan.size() > 0 && depth_plan[0].cycle == cycle) begin
+        timed_sample_t planned;
+        planned = depth_plan.pop_front();
+        o_depth_valid = 1'b1;
+        o_depth_queue = planned.queue;
+        o_depth_value = planned.depth;
         return;
       end
       if (!depth_on || depth_list.size() == 0) return;

@@ -755,8 +755,111 @@ module afd_top_tb;
     end
   endtask
 
+  // Every queue is offered once, one a cycle, with the probe queue last in cycle
+  // R - lead of the coming start R. A short sweep leaves one other queue out.
+  // Samples are offered up to R - 1, the missing queue first, so that one taken
+  // after the close would show in the counts.
+  task automatic sweep_to_start(input logic [8:0] probe, input int lead, input bit short,
+                                inout logic [31:0] overruns);
+    logic [8:0] order [ALL_QUEUES];
+    logic [8:0] left_out;
+    logic [19:0] probe_depth;
+    logic [31:0] model_overruns;
+    logic [31:0] value;
+    longint start;
+    longint first;
+    longint samples;
+    int count;
+    int repeats;
+    int offered;
+    string name;
+    string rule;
+
+    start = board.next_r;
+    name = $sformatf("sweep ending in R - %0d", lead);
+    rule = "a complete sweep is no overrun";
+    if (short) begin
+      name = {name, " with one queue missing"};
+      rule = "a sweep still open at the interval start is one overrun";
+    end
+    if (start - board.current_r != 256 * 4) board.fail($sformatf("bench: %s needs an interval of 1024 cycles", name));
+
+    // queue order, the probe last
+    for (int q = 0; q < ALL_QUEUES; q++) order[q] = 9'(q);
+    for (int q = ALL_QUEUES - 1; q > 0; q--) begin
+      int other;
+      logic [8:0] swap;
+      other = int'(board.random.below(32'(q + 1)));
+      swap = order[q];
+      order[q] = order[other];
+      order[other] = swap;
+    end
+    for (int q = 0; q < ALL_QUEUES - 1; q++) begin
+      if (order[q] == probe) begin
+        order[q] = order[ALL_QUEUES - 1];
+        order[ALL_QUEUES - 1] = probe;
+      end
+    end
+    left_out = order[board.random.below(ALL_QUEUES - 1)];
+    count = short ? ALL_QUEUES - 1 : ALL_QUEUES;
+    first = start - lead - count + 1;
+    if (board.cycle >= first - 1) board.fail($sformatf("bench: %s planned too late", name));
+
+    // samples by cycle
+    do begin
+      probe_depth = 20'(board.random.next());
+    end while (probe_depth == board.controller.probe_depth);
+    offered = 0;
+    for (int q = 0; q < ALL_QUEUES; q++) begin
+      if (short && order[q] == left_out) continue;
+      board.depth_plan.push_back('{first + offered, order[q],
+                                   (order[q] == probe) ? probe_depth : 20'(board.random.below(4096))});
+      offered++;
+    end
+    for (longint t = start - lead + 1; t < start; t++) begin
+      board.depth_plan.push_back('{t, (short && t == start - lead + 1) ? left_out : probe, 20'(board.random.next())});
+    end
+
+    samples = board.samples_taken;
+    model_overruns = 32'(board.controller.overruns);
+    until_cycle(start - SWEEP_CLOSE_LEAD);
+    if (depth_ready !== 1'b0) board.fail($sformatf("%s: depth_ready high in cycle R - 17", name));
+    until_cycle(start + 60);
+    samples = board.samples_taken - samples;
+    // A sweep that ends before R - 18 takes one more sample, a repeat that is discarded.
+    repeats = (lead > SWEEP_CLOSE_LEAD + 1) ? 1 : 0;
+    if (samples != count + repeats) begin
+      board.fail($sformatf("%s: %0d samples taken, expected %0d", name, samples, count + repeats));
+    end
+
+    // overrun count and probe
+    if (board.controller.overruns - model_overruns != 32'(short)) begin
+      board.fail($sformatf("bench: %s: the model counted %0d overruns", name,
+                           board.controller.overruns - model_overruns));
+    end
+    snapshot();
+    read_register(REG_OVERRUNS, value);
+    if (value - overruns != 32'(short)) begin
+      board.fail($sformatf("%s: OVERRUNS went from %0d to %0d, but %s", name, overruns, value, rule));
+    end
+    overruns = value;
+    read_register(REG_PROBE_DEPTH, value);
+    if (value != 32'(probe_depth) || value != 32'(board.controller.probe_depth)) begin
+      board.fail($sformatf("%s: PROBE_DEPTH read 0x%05h, expected 0x%05h from the probe's sample in cycle R - %0d",
+                           name, value, probe_depth, lead));
+    end
+    read_register(REG_PROBE_SHARE, value);
+    if (value != 32'(board.controller.probe_share)) begin
+      board.fail($sformatf("%s: PROBE_SHARE read 0x%06h, expected 0x%06h", name, value,
+                           board.controller.probe_share));
+    end
+    $display("depth: %s: %0d samples taken, OVERRUNS %0d, probe queue 0x%03h at depth 0x%05h", name, samples,
+             overruns, probe, probe_depth);
+  endtask
+
   task automatic test_depth();
     config_t c;
+    logic [31:0] overruns;
     c = random_config(4, 40);
     c.probe = 9'h0C5;
     board.make_flows(16, 8, 64, 1500);
@@ -819,6 +922,63 @@ module afd_top_tb;
       until_cycle(board.next_r + 100);
       snapshot();
     end
+
+    // sweeps that end at the close, one cycle before it, and one queue short
+    board.depth_on = 1'b0;
+    board.missing = 0;
+    board.held_queue = -1;
+    settle_interval();
+    c = random_config(4, 40);
+    c.interval = 6'd4;
+    c.probe = 9'(board.random.next());
+    push_config(c);
+    ahb_wait();
+    commit();
+    until_cycle(board.next_r + 60);
+    snapshot();
+    read_register(REG_OVERRUNS, overruns);
+    sweep_to_start(c.probe, SWEEP_CLOSE_LEAD + 1, 1'b0, overruns);
+    sweep_to_start(c.probe, SWEEP_CLOSE_LEAD + 2, 1'b0, overruns);
+    sweep_to_start(c.probe, SWEEP_CLOSE_LEAD + 1, 1'b1, overruns);
+  endtask
+
+  // rst_n falls between two clk edges while a sweep is open and a sample is
+  // offered in every cycle. It falls in the first or the second half of the
+  // cycle and stays low for exactly 8 cycles, the minimum length.
+  task automatic reset_under_samples(input bit late);
+    realtime offset;
+    realtime fall;
+    int limit;
+
+    limit = 0;
+    while (!(depth_ready === 1'b1 && board.depth_list.size() > 16 && board.cycle > board.current_r + 8)
+           && limit < 4000) begin
+      cycles(1);
+      limit++;
+    end
+    if (limit >= 4000) board.fail("bench: no open sweep to reset");
+    @(posedge clk);
+    offset = period_ns * (late ? 0.55 + 0.4 * board.random.below(1000) / 1000.0
+                               : 0.05 + 0.4 * board.random.below(1000) / 1000.0);
+    #(offset);
+    if (depth_valid !== 1'b1 || depth_ready !== 1'b1) board.fail("bench: no sample offered when rst_n falls");
+    rst_n = 1'b0;
+    fall = $realtime;
+
+    #0.001;
+    if (depth_ready !== 1'b0) begin
+      board.fail($sformatf("depth_ready %b 1 ps after rst_n fell %.3f ns into the cycle", depth_ready, offset));
+    end
+    for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+      @(posedge clk);
+      if (depth_valid !== 1'b1) board.fail($sformatf("bench: no sample offered at clk edge %0d of the reset", edge_count));
+      if (depth_ready !== 1'b0) begin
+        board.fail($sformatf("depth_ready %b at clk edge %0d after rst_n fell, so a sample was taken in reset",
+                             depth_ready, edge_count));
+      end
+    end
+    #(fall + 8 * period_ns - $realtime);
+    rst_n = 1'b1;
   endtask
 
   task automatic test_reset_core();
@@ -849,6 +1009,15 @@ module afd_top_tb;
     // minimum length from a running state, twice
     for (int i = 0; i < 2; i++) begin
       core_reset(8);
+      wait_status(32'h4);
+      commit();
+      until_cycle(board.current_r + 100);
+      snapshot();
+    end
+
+    // samples offered while rst_n falls
+    for (int half = 0; half < 2; half++) begin
+      reset_under_samples(half[0]);
       wait_status(32'h4);
       commit();
       until_cycle(board.current_r + 100);
