@@ -42,8 +42,9 @@ First review
        word.
      - high
      - The core freezes all counters, and the ``hclk`` side loads its own copy
-       when the synchronized acknowledge arrives; reads meanwhile return the
-       previous snapshot.
+       when the synchronized acknowledge arrives. Reads before the copy loads
+       return the previous snapshot and reads after it the new one, and
+       software reads the counters once STATUS[1] reads 0.
      - top ``snapshot``, top ``reset_snapshot``; a counter that crosses a
        32-bit boundary is not reached in a short run
    * - R4

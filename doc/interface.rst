@@ -113,7 +113,7 @@ Top ports
      - ``clk``
      - west
      - a sample is taken in a cycle with ``depth_valid`` and ``depth_ready``
-       high
+       high; an offer that is not taken may be changed or withdrawn
    * - ``ahb_hsel`` ... ``ahb_hready``
      - in
      -
@@ -169,7 +169,7 @@ Slice ports
      - in
      - 3
      - north
-     - tied at the top; seeds the random generator
+     - tied at the top, slice p has ``slice_id`` p; seeds the random generator
    * - ``desc_valid``, ``desc_sig``, ``desc_queue``, ``desc_len``, ``desc_tag``
      - in
      - 1, 64, 6, 14, 10
@@ -420,15 +420,18 @@ Where requests meet
    * - ``hresetn`` during an open commit
      - the core applies exactly the committed set
    * - ``rst_n`` during an open commit or snapshot
-     - the command is withdrawn and its aborted bit set; after ``rst_n`` the
-       core uses its defaults
+     - withdrawn, and its aborted bit set, if its request is still high when
+       the ``hclk`` side sees the core reset; a command whose acknowledge has
+       arrived has completed (a snapshot's copy is loaded) and is not marked
+       aborted; after ``rst_n`` the core uses its defaults
    * - commit or snapshot while the previous one is open
      - ERROR, nothing changes
    * - read of a counter during a snapshot
-     - the previous complete snapshot; both halves of a counter always come
-       from one snapshot
+     - the previous or the new complete snapshot while STATUS[1] is high, and
+       the new one once it reads 0
    * - drop in the cycle of a snapshot's freeze
      - counted in exactly one snapshot interval; which one is free
-   * - commit and an interval start in one cycle
-     - the shadow set is applied at the first interval start after the
-       acknowledge; which of the two is free
+   * - commit near an interval start (cycle R - 18)
+     - applied from R if its data phase ends before ``clk`` edge R - 20, and
+       from the next interval start if it ends after it; which of the two is
+       free only within the synchronizer's uncertainty around that edge

@@ -361,7 +361,8 @@ Probe
 
 The committed probe queue selects one queue whose newest step is kept (share and
 depth). The snapshot copies it with the counters, so that software can follow
-one queue's share.
+one queue's share. Until a newly committed probe queue is stepped, the probe
+keeps the last step of the queue probed before.
 
 Controller timing at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,20 +383,25 @@ high.
   descriptor on the top's pins in cycle t + 25 or later uses the new fair word,
   and one in cycle t + 24 or earlier the old one.
 - After ``rst_n`` is released (edge 1 is the first ``clk`` edge with ``rst_n``
-  high), the slices' ``ctl_ready`` rises after edge 70 and the first
-  ``depth_ready`` after edge 90.
-- The interval length and the drop enable of a commit apply at the interval
-  start. The gains, references, clamps and the probe queue apply to samples
+  high, and edge n begins cycle n), the slices' ``ctl_ready`` rises after edge
+  70 and the first ``depth_ready`` after edge 90. A descriptor on the pins in
+  cycle 70 or later is taken, and one in an earlier cycle is ignored.
+- The interval start is cycle R - 18. A commit whose AHB-Lite data phase ends
+  before ``clk`` edge R - 20 applies from R, and one that ends after it from
+  the next start, because its request passes a two-flop synchronizer on
+  ``clk`` before the core copies the set. The interval length and the drop
+  enable of a commit apply at the interval start. The gains, references, clamps and the probe queue apply to samples
   taken in cycle R - 32 or later, which reaches back into the last 15 cycles of
   a sweep that runs to the end of its interval. Copying the whole set twice to
   avoid this was not worth its 457 flip-flops.
 - If the 512th distinct queue is taken in cycle t, ``depth_ready`` is still
-  high in cycle t + 1; a sample taken then is a repeat and is discarded. A
-  sweep closed by the next interval start processes every sample taken before
-  that start.
+  high in cycle t + 1, unless t + 1 is R - 17. A sample taken then is a repeat
+  and is discarded. A sweep closed by the next interval start processes every
+  sample taken before that start.
 - A sweep that is still open at the next interval start takes its last sample
   in cycle R - 18; ``depth_ready`` is low from cycle R - 17 until the new sweep
-  opens.
+  opens. If that sample is the sweep's 512th distinct queue, the sweep is
+  complete and no overrun is counted.
 
 Registers and crossings
 -----------------------
@@ -423,8 +429,10 @@ Eight 64-bit counters count each slice's drops on ``clk``; they wrap. The snapsh
 command starts a 4-phase request. The core freezes all eight counters, the overrun
 count and the probe into core-side registers in one cycle and acknowledges. When
 the synchronized acknowledge arrives, the ``hclk`` side loads its own copy, which
-is what AHB reads, and the busy status bit falls. Reads during a snapshot return
-the previous complete snapshot, so no read ever mixes two snapshots. A snapshot
+is what AHB reads. STATUS[1] falls once the acknowledge has returned to zero,
+two or three ``hclk`` cycles after the copy loads. A read before the copy loads
+returns the previous snapshot and a read after it the new one, so both halves of
+a counter read after STATUS[1] reads 0 come from one snapshot. A snapshot
 written while the previous handshake has not returned to zero gets ERROR.
 
 Handshake rules
@@ -460,7 +468,9 @@ Resets
        crossings, the ``hclk`` snapshot copy
      - the core's committed configuration, counting, hold registers
 
-``rst_n`` asserts asynchronously. It is released through the core's reset
+``rst_n`` asserts asynchronously. Decisions due in the cycle in which ``rst_n``
+falls and in the next three cycles still appear, and later ones do not. It is
+released through the core's reset
 synchronizer (two flip-flops) and a distribution pipeline of two registers to the
 slices, whose port register makes a third. 8 cycles cover the synchronizer and
 the distribution and leave every slice's synchronous reset asserted for at least

@@ -33,12 +33,12 @@ reason = "commit and snapshot acknowledges, 4-phase handshake from clk to hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_commit_cdc.hold*"]
-reason = "the hold registers are loaded before the request rises and stay until it falls, and the core copies them only on the synchronized request"
+reason = "the core copies the hold registers only after the request has passed its two-flop synchronizer, and they stay until the request falls"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot_cdc.frozen*"]
-reason = "the frozen counters change only while the request is low, and the fabric copies them only on the synchronized acknowledge"
+reason = "the frozen counters change again only after a new request, which the fabric raises only after it has loaded its copy, and the fabric copies them only after two flip-flops of the acknowledge"
 
 # STRUCTURE
 [[allow]]
