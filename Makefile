@@ -249,12 +249,12 @@ ci:
 	$(MAKE) check-spares-bad SPARES_BAD_DEF=$(SLICE_PLACED_DEF)
 
 # Every database of both levels to GDS and views first, with both levels'
-# synthesis and the patches that the sign-off compares. Since the databases
-# come from release 2.0, nothing else builds the top's synthesis. Then each sign-off run and each check of make
-# signoff is a step of its own, and steps run side by side where their inputs
-# allow: a revision's round 0 reads the parasitics of its base's sign-off,
-# and a top's levels check reads its slice's run. A step that fails is
-# recorded and the others still run. The target fails if any step failed.
+# synthesis and the patches that the sign-off compares. Then each sign-off
+# run and each check of make signoff is a step of its own, and steps run side
+# by side where their inputs allow: a revision's round 0 reads the parasitics
+# of its base's sign-off, and a top's levels check reads its slice's run. A
+# step that fails is recorded and the others still run. The target fails if
+# any step failed.
 SIGNOFF_CORES ?= 4
 SIGNOFF_JOBS ?= 3
 # --release for the release run, which also fails on an open item.
@@ -270,7 +270,7 @@ signoff_run = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$(
 
 routed_simulations = $(MAKE) scan-shift-slice scan-shift-top reset-x-placed SLICE_PLACED_NETLIST=$(SLICE_FINAL_NETLIST) \
 	TOP_PLACED_NETLIST=$(TOP_FINAL_NETLIST) SCAN_SHIFT=$(BUILD)/scan_shift_routed RESET_X=$(BUILD)/reset_x_routed \
-	SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) TOP_SCAN_ORDER=$(START_TOP_SCAN_ORDER) \
+	SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) \
 	-o $(SLICE_FINAL_NETLIST) -o $(TOP_FINAL_NETLIST)
 
 # The sign-off runs come first in the list, so that the three slices and then

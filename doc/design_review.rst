@@ -187,7 +187,7 @@ with spares.
      - A cluster gets flip-flops only where a register with an ungated clock
        is within reach. The spare check traces each register's clock and fails
        a spare flip-flop without an ungated register in reach.
-     - ``make check-spares`` (top: 11 of 28 clusters with flip-flops, 33 of 33
+     - ``make check-spares`` (top: 12 of 29 clusters with flip-flops, 36 of 36
        near an ungated ``clk`` register, 21 near ``hclk``)
    * - S3
      - The check bounds only the nearest spare of each kind, so a fix that

@@ -129,7 +129,7 @@ Physical
   870 MHz, 0.47% at 900 MHz and 0.50% at 950 MHz, the slice 0.99%, 1.02% and
   1.06%, so the chip's grid above M7 has about 1.4% left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
-  and 4 in the top (1,634, 1,634, 1,635 and 1,536). Chain 35 is clocked by
+  and 4 in the top (1,634, 1,635, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
   ``test_mode`` high. In functional mode both are held low.
 

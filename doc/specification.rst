@@ -698,15 +698,16 @@ leave the spare list, so that the next fix cannot take them.
      - 26.6 um (23.7 um for flip-flops)
      - 10.6 to 10.9 um
    * - top
-     - 28 (21 and 7, 11)
-     - 509
-     - 2.33% of 21,875
-     - 44.0 um (41.0 um for flip-flops)
-     - 16.6 to 17.0 um
+     - 29 (21 and 8, 12)
+     - 529
+     - 2.38% of 22,199
+     - 43.7 um (41.2 um for flip-flops)
+     - 16.6 to 17.1 um
 
 The count is the ten or 21 clusters of the data flow and those that the reach
 then adds: seven in the slice along the macros' pin edges and at its corners,
-and seven at the top along the north edge for the AHB-Lite port buffers. The
+and eight at the top, seven along the north edge for the AHB-Lite port buffers
+and one 43 um below it. The
 spares add 45.1 um2 to the slice, whose utilization goes from 54.0% to 54.4%.
 The instance counts leave the spares out, here and in the ECO budget.
 

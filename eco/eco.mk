@@ -9,6 +9,24 @@ EXTRACT_TOOL := openroad
 # parasitics of the base.
 ECO_SLICE_SPEF := $(BUILD)/signoff/afd_slice/parasitics/%c.spef
 ECO_TOP_SPEF := $(BUILD)/signoff/afd_top/parasitics/%c.spef
+
+# The top's first round starts from the same parasitics, which the sign-off's
+# parasitics check extracts alone into a folder of its own, so that the round
+# need not wait for the base's whole run. It reruns only when the layout, the
+# slice's abstract or the configuration change.
+ECO_TOP_BASE_PARASITICS := $(BUILD)/parasitics/afd_top
+ECO_TOP_START_SPEF := $(ECO_TOP_BASE_PARASITICS)/parasitics/%c.spef
+ECO_SIGNOFF_VERSION = $(shell signoff --version 2>/dev/null)
+
+$(ECO_TOP_BASE_PARASITICS).sha256: $(TOP_ROUTED_DEF) $(SLICE_LEF) FORCE
+	@$(call stamp,$@,$(TOP_ROUTED_DEF) $(SLICE_LEF) signoff/afd_top.toml signoff/afd_top.limits.toml signoff/afd_top_common.toml design.json $(PLATFORM_DIR)/rcx_patterns.rules,$(ECO_SIGNOFF_VERSION))
+
+$(foreach corner,SS TT FF,$(ECO_TOP_BASE_PARASITICS)/parasitics/$(corner).spef) &: $(ECO_TOP_BASE_PARASITICS).sha256
+	@echo "sign-off parasitics of afd_top, log in $(ECO_TOP_BASE_PARASITICS).log"
+	@signoff run -j $(SIGNOFF_CORES) signoff/afd_top.toml --only parasitics --out $(ECO_TOP_BASE_PARASITICS) > $(ECO_TOP_BASE_PARASITICS).log 2>&1 \
+		|| { tail -5 $(ECO_TOP_BASE_PARASITICS).log; exit 1; }
+	@tail -1 $(ECO_TOP_BASE_PARASITICS).log
+	@ls $(foreach corner,SS TT FF,$(ECO_TOP_BASE_PARASITICS)/parasitics/$(corner).spef) > /dev/null
 ECO_REPORT_FILES := eco/timing.tcl eco/classes.tcl eco/summary.tcl
 ECO_ROUND_FILES := eco/round.tcl eco/classes.tcl $(PNR_FILES)
 
@@ -53,7 +71,7 @@ define eco_round_rules
 $(1)_$(2)_$(3)_START := $$($(1)_$(2)_LAST)
 $(1)_$(2)_$(3)_START_SPEF := $$($(1)_$(2)_LAST_SPEF)
 
-$$($(1))/$(2)/$(3)/inputs.sha256: $$($(1)_$(2)_LAST)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_LAST_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) FORCE
+$$($(1))/$(2)/$(3)/inputs.sha256: $$($(1)_$(2)_LAST)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_LAST_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) $(7) FORCE
 	@$$(call stamp,$$@,$$($(1)_$(2)_$(3)_START)/$(2).odb $$(subst %c,SS,$$($(1)_$(2)_$(3)_START_SPEF)) $$(subst %c,FF,$$($(1)_$(2)_$(3)_START_SPEF)) $(4) $(5) $(ECO_ROUND_FILES) $(7),$(PNR_SETTINGS) $(6))
 
 $$($(1))/$(2)/$(3)/final/$(2).odb $$($(1))/$(2)/$(3)/final/$(2).def $$($(1))/$(2)/$(3)/final/$(2).v $$($(1))/$(2)/$(3)/changes.tsv &: $$($(1))/$(2)/$(3)/inputs.sha256
@@ -190,7 +208,7 @@ $(1)_afd_top_ROUND_OUTPUTS :=
 ifeq ($(9),)
 $(1)_TOP_RESULTS := $(2)/afd_top
 $(1)_afd_top_LAST := $$(or $$($(1)_TOP_DATABASE),$(TOP_PNR)/final)
-$(1)_afd_top_LAST_SPEF := $$(if $$($(1)_TOP_DATABASE),$$($(1)_TOP_DATABASE)/afd_top.spef,$(ECO_TOP_SPEF))
+$(1)_afd_top_LAST_SPEF := $$(if $$($(1)_TOP_DATABASE),$$($(1)_TOP_DATABASE)/afd_top.spef,$(ECO_TOP_START_SPEF))
 $$(foreach round,$$($(1)_TOP_ROUNDS),$$(eval $$(call eco_round_rules,$(1),afd_top,$$(round),eco/afd_top_$(5)_$$(round).tcl,$$($(1)_TOP_FUNC_SDC),SLICE_LEF=$$($(1)_SLICE_LEF) $$($(1)_TOP_VIEWS),$$($(1)_SLICE_LEF),$$($(1)_SLICE_GDS),$$($(1)_TOP_VIEWS),$(4))))
 
 $(1)_TOP_SPEF_SOURCE := $$(if $$($(1)_TOP_ROUNDS)$$($(1)_TOP_DATABASE),$$($(1)_afd_top_LAST_SPEF),$(TOP_PNR)/final/afd_top.spef)
@@ -260,7 +278,7 @@ check-spares-eco$(6):
 routed-simulations-eco$(6): $$($(1)_SLICE_NETLIST) $$($(1)_TOP_NETLIST)
 	@$$(MAKE) --no-print-directory scan-shift-slice scan-shift-top reset-x-placed \
 		SLICE_PLACED_NETLIST=$$($(1)_SLICE_NETLIST) TOP_PLACED_NETLIST=$$($(1)_TOP_NETLIST) \
-		SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) TOP_SCAN_ORDER=$(START_TOP_SCAN_ORDER) \
+		SLICE_SCAN_ORDER=$(START_SLICE_SCAN_ORDER) \
 		SCAN_SHIFT=$(2)/scan_shift RESET_X=$(2)/reset_x -o $$($(1)_SLICE_NETLIST) -o $$($(1)_TOP_NETLIST)
 endef
 
@@ -284,15 +302,15 @@ check_frozen_revision = mkdir -p $(CHECKS) && failed= && \
 	if [ -n "$$failed" ]; then echo "check-frozen fails"; exit 1; fi
 
 # 950 MHZ
-# Release 2.0 built the ECO database in one round a level, by the scripts
-# eco/afd_slice_950_round1.tcl and eco/afd_top_950_round1.tcl, which the
-# start databases run from release 2.0's commit. Release 2.1 ships that
-# database with the metal fix (eco/fix.mk) at the slice, and unchanged at the
-# top, so no round runs here.
+# Release 2.0 built the slice's ECO database in one round, by the script
+# eco/afd_slice_950_round1.tcl, which the start databases run from release
+# 2.0's commit. The slice ships that database with the metal fix
+# (eco/fix.mk), so no slice round runs here. The top's base is laid out from
+# the current RTL, and its round runs on it.
 ECO950_SLICE_ROUNDS :=
-ECO950_TOP_ROUNDS :=
+ECO950_TOP_ROUNDS := round1
 ECO950_SLICE_DATABASE := $(BUILD)/fix/eco/final
-ECO950_TOP_DATABASE := $(START_ECO_TOP)
+ECO950_TOP_DATABASE :=
 $(eval $(call eco_revision,ECO950,$(BUILD)/eco_950,eco/afd_950mhz.patch,950 MHz,950,-950,afd_slice_950,afd_top_950))
 
 # 900 MHZ

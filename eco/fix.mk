@@ -1,10 +1,10 @@
-# METAL FIX OF RELEASE 2.0
-# Release 2.1 ships the databases of release 2.0 with one functional change,
+# METAL FIX OF THE SLICE
+# The slice ships the databases of release 2.0 with one functional change,
 # made in metal alone. The registers whose next state differs between the
 # synthesis of release 2.0 and that of the current RTL are rebuilt from spare
 # cells, by a patch that scripts/spare_patch.py writes and eco/ keeps. The
 # patch is applied to the slice's base database and to its ECO database, each
-# as a round of its own, and the top's databases stay those of release 2.0.
+# as a round of its own.
 FIX := $(BUILD)/fix
 FIX_CHANGED := $(FIX)/changed_registers.txt
 FIX_START_NETLIST := $(START_BUILD)/afd_slice/synth/afd_slice.v
@@ -98,15 +98,6 @@ $(FIX)/eco_900/start/summary.txt: $(START_ECO_SLICE)/afd_slice.v $(START_ECO_SLI
 	@$(call eco_report,afd_slice,$(@D),$<,$(START_ECO_SLICE)/afd_slice.spef,$(ECO_SLICE_SDC_FUNC) $(SLICE_SDC_DRIVE),$(afd_slice_SHIFT_SDC),,900 MHz)
 
 fix: $(FIX)/eco_900/summary.txt $(FIX)/eco_900/start/summary.txt
-
-# TOP
-# The top's own databases are release 2.0's. Its GDS is merged again with
-# the fixed slice's.
-$(TOP_PNR)/final/afd_top.odb $(TOP_PNR)/final/afd_top.def $(TOP_PNR)/final/afd_top.v $(TOP_PNR)/final/afd_top.spef $(TOP_PNR)/final/afd_top.sdc &: \
-		$(foreach file,odb def v spef sdc,$(START_TOP)/afd_top.$(file))
-	@mkdir -p $(TOP_PNR)/final
-	@$(foreach file,odb def v spef sdc,$(call copy_changed,$(START_TOP)/afd_top.$(file),$(TOP_PNR)/final/afd_top.$(file)) &&) true
-	@echo "afd_top at 870 MHz: release 2.0's database"
 
 # BAD PATCHES
 # The check must refuse a patch that names a cell missing from the spare list

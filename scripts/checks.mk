@@ -97,7 +97,7 @@ check-routed:
 		> $(CHECKS)/floorplan_afd_slice.log 2>&1 || failed=1; \
 	$(call check_routed,afd_slice,$(SLICE_ROUTED_DEF),) > $(CHECKS)/routed_afd_slice.log 2>&1 || failed=1; \
 	$(call strip_fillers,$(TOP_ROUTED_DEF),$(CHECKS)/afd_top_cells.def) || failed=1; \
-	$(call check_floorplan,afd_top,$(CHECKS)/afd_top_cells.def,$(START_TOP_SCAN_ORDER),$(SLICE_LEF)) \
+	$(call check_floorplan,afd_top,$(CHECKS)/afd_top_cells.def,$(TOP_PNR)/global/scan_chains.txt,$(SLICE_LEF)) \
 		> $(CHECKS)/floorplan_afd_top.log 2>&1 || failed=1; \
 	$(call check_routed,afd_top,$(TOP_ROUTED_DEF),$(SLICE_LEF)) > $(CHECKS)/routed_afd_top.log 2>&1 || failed=1; \
 	tclsh scripts/slvt_share.tcl $(SLICE_ROUTED_DEF) $(TOP_ROUTED_DEF) > $(CHECKS)/slvt_routed.log 2>&1 || failed=1; \

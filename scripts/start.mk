@@ -1,6 +1,7 @@
 # START DATABASES OF RELEASE 2.0
-# The metal-only fix starts from the databases that release 2.0 shipped. The
-# working tree holds newer RTL, so they are rebuilt by the release commit's own
+# The slice's metal-only fix starts from the databases that release 2.0
+# shipped. The working tree holds newer RTL, so they are rebuilt by the release
+# commit's own
 # Makefile from an extracted copy of that commit, with a build folder of its
 # own under the copy. The copy is extracted again only for another commit,
 # and its build folder then stays, so that the commit's own content stamps
@@ -12,25 +13,21 @@ START_BUILD := $(START_SOURCE)/build
 
 START_SLICE := $(START_BUILD)/afd_slice/final
 START_SLICE_VIEWS := $(START_BUILD)/afd_slice/views
-START_TOP := $(START_BUILD)/afd_top/final
 START_ECO_SLICE := $(START_BUILD)/eco_950/afd_slice/final
 START_ECO_SLICE_VIEWS := $(START_BUILD)/eco_950/afd_slice/views
-START_ECO_TOP := $(START_BUILD)/eco_950/afd_top/final
 START_ECO900_SLICE_VIEWS := $(START_BUILD)/eco/afd_slice/views
 START_SLICE_PARASITICS := $(START_BUILD)/signoff/afd_slice/parasitics
-START_TOP_PARASITICS := $(START_BUILD)/signoff/afd_top/parasitics
 
-START_DATABASES := $(START_SLICE) $(START_SLICE_VIEWS) $(START_TOP) $(START_ECO_SLICE) $(START_ECO_SLICE_VIEWS) \
-	$(START_ECO_TOP) $(START_ECO900_SLICE_VIEWS)
-START_SPEFS := $(foreach folder,$(START_SLICE_PARASITICS) $(START_TOP_PARASITICS),$(foreach corner,SS TT FF,$(folder)/$(corner).spef))
+START_DATABASES := $(START_SLICE) $(START_SLICE_VIEWS) $(START_ECO_SLICE) $(START_ECO_SLICE_VIEWS) $(START_ECO900_SLICE_VIEWS)
+START_SPEFS := $(foreach corner,SS TT FF,$(START_SLICE_PARASITICS)/$(corner).spef)
 
 .PHONY: start-source start-slice start-databases start-parasitics start-compare
 
 # BUILD
 # Targets of the release commit's Makefile, named relative to its copy.
 START_SLICE_TARGETS := build/afd_slice/final/afd_slice.gds
-START_BASE_TARGETS := gds slice-views
-START_ECO_TARGETS := eco-slice-950 eco-top-950 \
+START_BASE_TARGETS := $(START_SLICE_TARGETS) slice-views
+START_ECO_TARGETS := eco-slice-950 \
 	$(addprefix build/eco/afd_slice/views/,afd_slice.lef afd_slice_SS.lib afd_slice_TT.lib afd_slice_FF.lib)
 
 start-source:
@@ -54,13 +51,13 @@ start-slice: start-source
 	@$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=build $(START_SLICE_TARGETS)
 
 start-databases: start-source
-	@echo "start: base databases and slice views, $$(date +%T)"
+	@echo "start: base database and views of the slice, $$(date +%T)"
 	@$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=build $(START_BASE_TARGETS)
 
-	@echo "start: base sign-off parasitics, $$(date +%T)"
+	@echo "start: base sign-off parasitics of the slice, $$(date +%T)"
 	@$(MAKE) --no-print-directory start-parasitics
 
-	@echo "start: ECO databases and 900 MHz slice views, $$(date +%T)"
+	@echo "start: ECO database and 900 MHz views of the slice, $$(date +%T)"
 	@$(MAKE) --no-print-directory -C $(START_SOURCE) BUILD=build $(START_ECO_TARGETS)
 	@echo "start: databases of $(START_COMMIT) in $(START_BUILD), $$(date +%T)"
 
@@ -87,14 +84,12 @@ endef
 
 $(eval $(call start_parasitics,afd_slice,$(START_SLICE)/afd_slice.def \
 	$(addprefix $(START_SOURCE)/,signoff/afd_slice.toml signoff/afd_slice.limits.toml signoff/afd_slice_common.toml designs/afd_slice.json)))
-$(eval $(call start_parasitics,afd_top,$(START_TOP)/afd_top.def $(START_SLICE_VIEWS)/afd_slice.lef \
-	$(addprefix $(START_SOURCE)/,signoff/afd_top.toml signoff/afd_top.limits.toml signoff/afd_top_common.toml design.json)))
 
 # COMPARISON WITH A RELEASE RUN
 # Every file of the start databases and every SPEF of the base parasitics
 # against the same path under REFERENCE. A file on one side only fails.
 START_FOLDERS := $(patsubst $(START_BUILD)/%,%,$(START_DATABASES))
-START_SPEF_FOLDERS := $(patsubst $(START_BUILD)/%,%,$(START_SLICE_PARASITICS) $(START_TOP_PARASITICS))
+START_SPEF_FOLDERS := $(patsubst $(START_BUILD)/%,%,$(START_SLICE_PARASITICS))
 
 start-compare:
 	@test -n "$(REFERENCE)" || { echo "start-compare: name the build folder of a release run with REFERENCE=FOLDER"; exit 1; }
@@ -131,13 +126,10 @@ start-compare:
 # run side by side, so that no step starts the build again. The slice's base
 # comes first and alone, since CI needs no more.
 START_SLICE_SCAN_ORDER := $(START_BUILD)/afd_slice/global/scan_chains.txt
-START_TOP_SCAN_ORDER := $(START_BUILD)/afd_top/global/scan_chains.txt
 START_SLICE_PLACED_DEF := $(START_BUILD)/afd_slice/place/afd_slice.def
 START_SLICE_FILES := $(foreach file,odb def v spef sdc gds,$(START_SLICE)/afd_slice.$(file)) \
 	$(START_BUILD)/afd_slice/synth/afd_slice.v $(START_SLICE_SCAN_ORDER) $(START_SLICE_PLACED_DEF)
-START_FILES := $(foreach file,odb def v spef sdc gds,$(START_TOP)/afd_top.$(file)) \
-	$(foreach file,odb def v spef gds,$(START_ECO_SLICE)/afd_slice.$(file) $(START_ECO_TOP)/afd_top.$(file)) \
-	$(START_TOP_SCAN_ORDER)
+START_FILES := $(foreach file,odb def v spef gds,$(START_ECO_SLICE)/afd_slice.$(file))
 
 $(START)/commit.txt: FORCE
 	@mkdir -p $(@D)

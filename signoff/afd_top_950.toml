@@ -44,10 +44,10 @@ reason = "the 950 MHz revision is a timing ECO of the signed-off top: RTL, floor
 figure = "period_ns"
 max = 1.052
 
-# At most 4% of the routed base's 24,183 instances without fillers and tap
-# cells (the eight slices among them) may be added, resized or moved over all
-# rounds.
+# At most 4% of the routed base's 22,199 instances without fillers, tap cells
+# and spares (the eight slices among them) may be added, resized or moved over
+# all rounds.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 967
+max = 887
