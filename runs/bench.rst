@@ -110,3 +110,67 @@ flipped in turn and needs a changed decision for every one; with one kernel
 vector left out it reported 400 mask bits that changed nothing. The bench's
 list in ``design.json`` is full at twelve runs, so ``collisions`` is an extra
 bench, run by the mutants and coverage checks and not by the bench check.
+
+Depth stream at an interval start and under rst_n
+-------------------------------------------------
+
+Two faults of the controller's depth stream were found after release 2.1, and
+the top bench gained a directed check for each (run ``bench-depth``, at
+eac259f, with the RTL before the mend taken from b23b96f).
+
+- A sweep whose 512th distinct queue is taken in the interval-start cycle
+  (R - 18) was counted as an overrun. The close was judged in the start cycle
+  from the sample register, one cycle behind the pins, so the sample taken in
+  that cycle was never seen completing the sweep. Run ``depth`` now commits
+  INTERVAL = 4, offers all 512 queues from R' - 529 to R' - 18 with the probe
+  queue last, and checks OVERRUNS, PROBE_SHARE, PROBE_DEPTH and ``depth_ready``
+  in R' - 17. Two neighbours run beside it: the 512th queue taken in R' - 19
+  (no overrun) and one queue missing (one overrun).
+- ``depth_ready`` stayed high until the next ``clk`` edge after ``rst_n`` fell,
+  because it came straight from a register with a synchronous reset, so a
+  sample was taken while the controller was in reset. Run ``reset_core`` now
+  drops ``rst_n`` between edges, once in each half of the cycle, under a sample
+  offered in every cycle, and checks ``depth_ready`` low 1 ps after the fall and
+  at each of the 8 edges of the reset.
+
+The bench model expected ``depth_ready`` high in R - 17 when the 512th queue
+is taken in R - 18. It now lets it fall there, as the specification's
+controller timing says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, seed 1
+     - RTL before the mend
+     - RTL after the mend
+   * - ``depth``
+     - BENCH FAIL: "sweep ending in R - 18: OVERRUNS went from 4 to 5, but a
+       complete sweep is no overrun"
+     - BENCH PASS (512, 513 and 511 samples taken; OVERRUNS 4, 4 and 5)
+   * - ``reset_core``
+     - BENCH FAIL: "depth_ready 1 1 ps after rst_n fell 0.250 ns into the
+       cycle", "depth_ready 1 at clk edge 1 after rst_n fell, so a sample was
+       taken in reset"
+     - BENCH PASS
+   * - the other 10 listed runs and ``collisions``
+     - pass
+     - pass
+
+Seeds 2 to 7 gave the same verdicts. The sign-off's design and bench checks
+pass on the mended RTL, and its mutants check catches 28 of 30 (the two
+equivalent survivors above) and 19 of 20 control mutants. The changed RTL
+drew a new control mutant that survives, ``afd_top_commit_cdc.sv`` line 72,
+``armed`` stuck at 1. ``armed`` keeps the core from taking a request that was
+raised before its reset. In the RTL that request is gone before the core
+leaves reset at the base's clock: the ``hclk`` side sees ``rst_n`` within two
+``hclk`` edges (5.0 ns) and withdraws the request at the next (7.5 ns), and the
+core sees it low two ``clk`` edges later (9.8 ns at 1.149 ns), while an 8-cycle
+``rst_n`` keeps the core in reset for at least 10.3 ns. At 1.111 ns the margin
+is 0.3 ns. At 1.052 ns the request can still be seen 9.6 ns after the fall
+while the core may leave reset at 9.5 ns, so the mutant can differ in a window
+of about 0.13 ns of phase between the clocks. The bench runs the core clock at
+1.149 ns and does not search that phase, so this survivor is not caught and is
+listed with the open items. The four drawn mutants of the sweep were caught. Of nine
+mutants of the mended lines made by hand, eight fail a run; the ninth, the
+reset of the new close register removed, is equivalent, because
+``depth_ready`` is low in reset and the register clears at the first edge.
