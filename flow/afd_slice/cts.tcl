@@ -36,6 +36,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
+
+# Repair can remove a buffer that stood alone between an input and its logic,
+# which the port buffers above then counted as that input's own.
+buffer_bare_inputs BUFx2_ASAP7_75t_R {clk scan_en test_mode}
 detailed_placement
 check_placement
 

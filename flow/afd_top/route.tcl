@@ -24,6 +24,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
+buffer_bare_inputs BUFx2_ASAP7_75t_R {clk hclk scan_en test_mode}
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion.rpt -verbose
