@@ -44,10 +44,10 @@ reason = "the 950 MHz revision is a timing ECO of the signed-off top: RTL, floor
 figure = "period_ns"
 max = 1.052
 
-# At most 4% of the routed base's 22,199 instances without fillers, tap cells
+# At most 4% of the routed base's 22,153 instances without fillers, tap cells
 # and spares (the eight slices among them) may be added, resized or moved over
 # all rounds.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 887
+max = 886
