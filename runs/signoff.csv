@@ -63,7 +63,7 @@ afd_top_950,bench_latency_cycles,12
 afd_top_950,cell_area_um2,3781.06
 afd_top_950,core_area_um2,175649
 afd_top_950,die_area_um2,179510
-afd_top_950,eco_changed_cells,4
+afd_top_950,eco_changed_cells,7
 afd_top_950,excepted_endpoints,4238
 afd_top_950,exceptions,18
 afd_top_950,hold_slack_ns,0.004827
@@ -79,7 +79,7 @@ afd_top_eco,bench_latency_cycles,12
 afd_top_eco,cell_area_um2,3781.06
 afd_top_eco,core_area_um2,175649
 afd_top_eco,die_area_um2,179510
-afd_top_eco,eco_changed_cells,4
+afd_top_eco,eco_changed_cells,7
 afd_top_eco,excepted_endpoints,4238
 afd_top_eco,exceptions,18
 afd_top_eco,hold_slack_ns,0.004827
