@@ -9,7 +9,7 @@ Revisions
 ---------
 
 Each level ships as two routed databases. The base database serves 870 MHz.
-The ECO database is the base's with 31 cells of each slice and 4 cells of the
+The ECO database is the base's with 31 cells of each slice and 7 cells of the
 top swapped to a faster threshold voltage, with no cell moved and no wire
 changed (``runs/eco.rst``). It serves both 900 MHz and 950 MHz. Each clock is
 signed off on its database with its own constraints, and has its own timing
@@ -125,9 +125,9 @@ Physical
   stream on the west, AHB-Lite, clocks, resets and test on the north.
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
 - Static IR drop: the specification's 3% per rail is shared out as 1.0% for
-  the top's grid and 2.0% for each slice's. The top measured 0.46% at
-  870 MHz, 0.47% at 900 MHz and 0.50% at 950 MHz, the slice 0.99%, 1.02% and
-  1.06%, so the chip's grid above M7 has about 1.4% left.
+  the top's grid and 2.0% for each slice's. The top measured 0.37% at
+  870 MHz and 0.40% at 950 MHz, the slice 0.99%, 1.02% and 1.06% at 870, 900
+  and 950 MHz, so the chip's grid above M7 has about 1.5% left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
   and 4 in the top (1,634, 1,635, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and

@@ -64,7 +64,7 @@ Revisions
 ---------
 
 Each level has two routed databases. The base database is signed off at
-870 MHz. The ECO database is the base's with 31 cells of each slice and 4 cells
+870 MHz. The ECO database is the base's with 31 cells of each slice and 7 cells
 of the top swapped to a faster threshold voltage, with no cell moved and no wire
 changed. It is signed off at 900 MHz and at 950 MHz, each time with the
 revision's own constraints, and each clock has its own timing views of it.
@@ -700,7 +700,7 @@ leave the spare list, so that the next fix cannot take them.
    * - top
      - 29 (21 and 8, 12)
      - 529
-     - 2.38% of 22,199
+     - 2.39% of 22,153
      - 43.7 um (41.2 um for flip-flops)
      - 16.6 to 17.1 um
 
