@@ -1177,3 +1177,74 @@ enable register's own, through the AOI21's B input. These reports use the
 flow's extraction of the base, which reads setup 8 ps lower than the
 sign-off's (+51.4 against +59.4 ps); the sign-off's figures are in
 ``signoff.rst``.
+
+Timing ECO of the relaid top
+============================
+
+Release 2.2 lays the top out again from the mended RTL (``runs/signoff.rst``),
+so the 950 MHz round ran again on the new base with the same script
+(``eco/afd_top_950_round1.tcl``), from the base's sign-off parasitics, which
+``make`` extracts alone before the round. The 900 MHz revision ships on the
+same database, as before. The slice's databases are release 2.1's.
+
+The round started at -6.9 ps at SS and +14.0 ps at FF, with the PI step's
+multiplier as the worst class again, and swapped seven cells, all on paths
+from ``u_step.gain_b`` and ``u_step.error_before`` into ``u_step.part_b_low``
+and ``u_step.part_b_high``::
+
+    round start: setup -6.9 ps at SS, hold 14.0 ps at FF
+    round end: 7 changes, setup 10.1 ps at SS, hold 14.0 ps at FF, SLVT 3.29%
+    legalization: 7 changed cells keep their footprint and sites
+    routing: no net touched, the wiring stays as routed
+
+Round 1 by class at 1.052 ns, with the round's own extraction::
+
+    class              endpoints   setup SS     TNS SS  failing     hold FF
+    controller              4715       10.1        0.0        0        17.3
+    crossings               1057      851.6        0.0        0           -
+    fabric                   467     2201.7        0.0        0        25.0
+    ports                   2062      122.1        0.0        0        17.0
+    scan                    6440      457.1        0.0        0        14.0
+    slices_0_5               634      239.1        0.0        0        48.8
+    slices_6_7               217      246.2        0.0        0        63.9
+    scan (shift)            8904      977.7        0.0        0        14.1
+    instances without fillers, tap cells and spares: 22153, of which 4% is 886
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock
+     - WNS func (ps)
+     - TNS func (ps)
+     - hold (ps)
+     - added, resized, moved
+     - share of the budget
+     - SLVT
+   * - 0 (base)
+     - 1.052 ns
+     - -6.9
+     - -11.8 (3 endpoints)
+     - +14.0
+     - 0, 0, 0
+     - 0 of 886
+     - 3.3%
+   * - 1
+     - 1.052 ns
+     - +10.1
+     - 0
+     - +14.0
+     - 0, 7, 0
+     - 7 of 886 (0.8%)
+     - 3.29%
+
+At 1.111 ns round 0 of the new base meets by 52.1 ps with 14.0 ps of hold
+(``make eco-reports``), so the 900 MHz revision again needs no round of its
+own and ships on the 950 MHz database.
+
+The first layout of this RTL (run ``top-2.2``) took six of the same swaps,
+and a full adder (``_24857_``) where this one took an XOR2 (``_24616_``), and
+met 1.052 ns by 13.8 ps. It was laid out again
+for the port buffer fault of ``attempt-2.2``, and the budget follows the new
+base's 22,153 instances. The sign-off's figures of both revisions are in
+``signoff.rst``.

@@ -618,6 +618,44 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - the top's DEF and database as the start's from 5892cef, byte for byte
      - 5d7428e
+   * - top-2.2
+     - afd_top, both databases
+     - the top laid out from the mended RTL in the main build (``make
+       eco-top-950``): the base through the flow's final stage, its sign-off
+       parasitics and slack alone, and the 950 MHz round (``eco.rst``)
+     - base +89.6 (sign-off slack alone), round 1 at 1.052 ns +13.8 (round's
+       reports, from -7.4)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0 (router), 0 antenna
+     - 529 spares in 29 clusters, 22,199 instances; 7 cells resized
+     - 935399a
+   * - attempt-2.2
+     - both, two databases, three clocks
+     - ``make signoff`` with ``--release`` from a clean clone
+       (``signoff.rst``): the three slices SIGNOFF PASS; the base and 950 MHz
+       tops failed the port buffer item (``depth_valid`` met logic directly)
+       and the 950 MHz top the record item; stopped before the 900 MHz top
+     - +59.4 (slice), +13.8 (950 MHz top)
+     - 0
+     - +13.4 / +13.8 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - the top as in top-2.2, byte for byte
+     - 5150718
+   * - main-2.2
+     - both, two databases, three clocks
+     - ``make signoff`` with ``--release`` in the main build (``signoff.rst``),
+       the top laid out again with the port buffer fix: five of six configurations SIGNOFF PASS, the 900 MHz top's run not ended when recorded
+     - +59.4 / +90.1 (base), +63.6 / not finished (900 MHz), +4.6 / +10.1 (950 MHz)
+     - 0
+     - +13.4 / +14.0 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - top 3,807.3 um2 of cells, 529 spares, 22,153 instances; 7 cells resized
+       in the ECO database
+     - 49f5fe3
    * - rows3-global
      - afd_slice
      - global placement with ROWS = 3 (``rows.rst``): stopped in the spare

@@ -1037,3 +1037,134 @@ database and the ECO database, each with its parasitics, its spare list as
 it stands after the fix (336 slice spares, 509 at the top), the constraints
 and views of every clock that it serves, the slice's kept patch of each
 database (``afd_slice_fix.tsv``), and the patch and spare-check scripts.
+
+Release 2.2 attempt
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 SIGNOFF_JOBS=3`` ran in
+a fresh clone of commit 5150718 with an empty build folder, under the
+project's folder, from 01:37 UTC on 2026-12-28 (run ``attempt-2.2``). It
+rebuilt release 2.0's slice databases from 5892cef, applied the metal fix,
+laid out the top from the mended RTL, extracted the top base's parasitics and
+ran the top's 950 MHz round, all equal to the main build's files byte for
+byte (the parasitics but for their date line), and started the steps at
+02:20. The three slices passed as in release 2.1, and both top runs that
+finished failed::
+
+   SIGNOFF PASS afd_slice: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_950: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL afd_top_950 (not signed off): 29 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: depth_valid
+   FAIL  record       17 of 18 items passed
+           fail eco_changed_cells: 7, recorded as 4 (within 0.08)
+
+The base top's run failed the same port buffer item, and we stopped the run
+before its verdict and before the 900 MHz top started. The steps that had
+ended passed (the slices' runs, the fix, the databases, the routed
+simulations of the base and the test round).
+
+At global placement, repair had put a buffer on ``depth_valid`` as the
+input's only load, so the clock stage's port buffer step took it for the
+input's own buffer and added none. Repair in the same stage then removed
+that buffer, and ``depth_valid`` met the AND gate of the sample register
+directly. Both levels' clock and route stages now buffer the bare inputs
+again after repair (b002cca); on the top the clock stage buffers that one
+input and the route stage none. The record item failed because the top's ECO
+database now has 7 changed cells, against 4 in release 2.0's, so
+``runs/signoff.csv`` is written again from the run that follows.
+
+Release 2.2
+-----------
+
+The top was laid out once more with the port buffer fix (b002cca), its
+950 MHz round was run again on the new base (``eco.rst``), and
+``runs/signoff.csv`` took the ECO database's 7 changed cells from a run of the
+frozen and goals checks alone with ``--record`` (49f5fe3), since a release run
+cannot write the record. Then ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6 SIGNOFF_JOBS=3`` ran in the main build at commit 49f5fe3, from
+04:09 UTC on 2026-12-28 (run ``main-2.2``). Its databases are the ones that
+``make`` built from committed files in that build during the session, and the
+first top layout of the same flow but for b002cca was reproduced byte for byte
+by the clean clone of ``attempt-2.2``. A second clean-clone run of 49f5fe3
+did not fit in the session. The verdicts::
+
+   SIGNOFF PASS afd_slice: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_slice_950: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS afd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS afd_top_950: 31 passed; not applicable: antenna, rebuilt, faults
+
+The 900 MHz top's run (``afd_top_eco``) started at 05:22 and had not ended
+when this record was written, so it has no verdict here
+
+Figures from each run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - power at TT (mW)
+     - IR drop
+     - frozen
+   * - afd_slice
+     - +59.4
+     - +13.4
+     - 94.0
+     - 0.99%
+     - against its own 2.0 layout: 0 added, 0 removed, 0 resized, 0 moved, 11 nets rerouted
+   * - afd_slice_eco
+     - +63.6
+     - +13.4
+     - 96.2
+     - 1.02%
+     - the same
+   * - afd_slice_950
+     - +4.6
+     - +13.4
+     - 99.9
+     - 1.06%
+     - the same
+   * - afd_top
+     - +90.1
+     - +14.0
+     - 760.5
+     - 0.37%
+     - not applicable (a new layout)
+   * - afd_top_eco
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - against the top's base: 0 added, 0 removed, 7 resized, 0 moved
+   * - afd_top_950
+     - +10.1
+     - +14.0
+     - 808.8
+     - 0.40%
+     - the same
+
+The slices' figures equal release 2.1's. At the top, hold at FF is +14.0 ps
+against +4.8 ps in release 2.0, and setup at the base +90.1 ps against
++101.3 ps. The top's SLVT share is 3.3% of its cells (2.6% in release 2.0).
+The top's mutants check catches 93.3% and its control mutants 95.0%
+(``bench.rst``), its branches 99.5%.
+
+The project's steps::
+
+   fix: the patch written for each slice database and applied; spare_patch refused both bad patches, as it should
+   flat timing passes in every mode and corner        (870 and 950 MHz; hold at FF +13.4 ps, +18.5 ps across a slice boundary)
+   check-routed passes                                 (base and ECO database)
+   check_spares: pass                                  (base and ECO database; top 529 spares, 2.39% of 22153, largest reach 43.7 um)
+   SCAN-SHIFT PASS, RESET-X PASS                       (routed netlists of the base and the ECO database)
+   afd_top: of 22153 instances without fillers, tap cells and spares, 0 added, 7 resized, 0 moved, 7 distinct (0.03% of the base, 4% is 886)
+   EQUIVALENT (mode strict)                            (both levels of the ECO database against the base, at 950 MHz)
+   check_round: passes                                 (the test round on the routed slice; its bad round refused)
+
+Not ended when this record was written: the 900 MHz top's run and the steps
+that wait for it (its flat timing, routed checks, simulations, frozen
+comparison and proofs, and the check of the top's views at all three
+clocks)

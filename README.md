@@ -13,21 +13,21 @@ is ASAP7.
 
 ![Routed top with its eight slices](runs/afd_top_route.png)
 
-Release 2.0 added spare cells to the base layers of both levels, so that a
-functional fix after the base layers are taped out can be made in metal
-alone: 17 clusters (340 cells) in each slice and 28 clusters (509 cells) at
-the top. Each level has two routed databases. The base database is signed
-off at 870 MHz. The ECO database is the base's after a timing ECO by
-threshold voltage swaps (31 cells of the slice, 4 of the top), and it serves
-both 900 MHz and 950 MHz.
+Each level has two routed databases. The base database is signed off at
+870 MHz. The ECO database is the base's after a timing ECO by threshold
+voltage swaps (31 cells of the slice, 7 of the top), and it serves both
+900 MHz and 950 MHz. The base layers of both levels carry spare cells, so that
+a functional fix after they are taped out can be made in metal alone: 17
+clusters (340 cells) in each slice and 29 clusters (529 cells) at the top.
 
-Release 2.1 is the first such fix: a descriptor of class 7, the switch's
-network-control traffic, is never dropped. It is made on release 2.0's
-databases in metal and vias alone, with four spare cells in each slice
-database, and the top's own databases stay release 2.0's. Its release run
-(`release-2.1`, `runs/signoff.rst`), one uninterrupted `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 5d7428e, signed off all
-six configurations. Figures below name the run that made them.
+The slice ships release 2.0's layout with release 2.1's fix in metal and vias
+alone (a descriptor of class 7 is never dropped). Release 2.2 mends two faults
+of the top's controller at the depth stream and lays the top out anew from the
+mended RTL, at both revisions. Its sign-off (`main-2.2`, `runs/signoff.rst`),
+one `make signoff SIGNOFF_FLAGS=--release` in the main build at commit
+49f5fe3, signed off five of the six configurations with SIGNOFF PASS; the 900
+MHz top's run had not ended when this record was written. Figures below name
+the run that made them.
 
 ## Targets and results
 
@@ -40,27 +40,113 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.1` (5d7428e), as in `release-2.0` (5892cef) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.1` (5d7428e), as in `release-2.0` (5892cef) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
-| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `release-2.1` (5d7428e); `make control-class` for the own mutants, in CI |
-| metal-only fix (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `release-2.1` (5d7428e), `make fix` (`runs/eco.rst`) |
-| core clock, top | as above | setup +101.3 ps, hold +4.8 ps | setup +70.9 ps, hold +4.8 ps | setup +11.9 ps, hold +4.8 ps | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +6.5 ps | setup +63.6 ps, hold +6.5 ps | setup +4.6 ps, hold +6.5 ps | `release-2.1` (5d7428e); `release-2.0` read hold +6.7 ps |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.0` (5892cef) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.46% (share 1.0%) | slice 1.02%, top 0.47% | slice 1.06%, top 0.50% | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.1` (5d7428e), the same as `release-2.0` (5892cef) |
-| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 4 of 21,875 (0.02%, 0.5% of 875), the shared database | the same; the sign-off counts 0 added, 31 and 4 resized, 0 moved | `release-2.0` (5892cef), `make check-frozen`, `check-frozen-950` |
-| SLVT share | at most 25% per level | slice 1.4%, top 2.6% | slice 1.5%, top 2.6% | slice 1.5%, top 2.6% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.0` (5892cef) |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 509 in 28 (2.33%), 44.0 um; after the fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.0` (5892cef) and `release-2.1` (5d7428e) |
-| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.0` (5892cef), `make check-spares` |
-| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-2.0` (5892cef) |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `release-2.0` (5892cef) |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-2.0` (5892cef) |
-| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,934 logic cells) at ROWS = 5 | same | same | `release-2.0` (5892cef), `runs/rows.rst` |
-| block size | about 224,000 cells | 105,187 cells (17,715 in the top and 8 x 10,934 in the slices), 96 register files | same | same | `release-2.0` (5892cef) (`all_levels_cells`) |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `main-2.2` (49f5fe3) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `main-2.2` (49f5fe3) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `main-2.2` (49f5fe3), the same as `release-2.1` (5d7428e) |
+| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `main-2.2` (49f5fe3); `make control-class` for the own mutants, in CI |
+| metal-only fix of the slice (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `main-2.2` (49f5fe3), `make fix` (`runs/eco.rst`) |
+| depth stream (release 2.2) | no overrun for a sweep completed in the start cycle, no sample taken in reset | top runs `depth` and `reset_core` | the same netlist function | the same | the sign-off's RTL and gate-level benches in `main-2.2` (49f5fe3) |
+| core clock, top | as above | setup +90.1 ps, hold +14.0 ps | setup not finished ps, hold not finished ps | setup +10.1 ps, hold +14.0 ps | `main-2.2` (49f5fe3) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +13.4 ps | not finished | setup +4.6 ps, hold +13.4 ps | `main-2.2` (49f5fe3) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `main-2.2` (49f5fe3) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.37% (share 1.0%) | slice 1.02%, top not finished% | slice 1.06%, top 0.40% | `main-2.2` (49f5fe3) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top not finished mW | slice 99.9 mW, top 808.8 mW | `main-2.2` (49f5fe3) |
+| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 7 of 22,153 (0.03%, 0.8% of 886), the shared database | the same; the sign-off counts 0 added, 31 and 7 resized, 0 moved | `make check-frozen`, `check-frozen-950` in `main-2.2` (49f5fe3) |
+| SLVT share | at most 25% per level | slice 1.4%, top 3.3% | slice 1.5%, top 3.3% | slice 1.5%, top 3.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `main-2.2` (49f5fe3) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 529 in 29 (2.39%), 43.7 um; after the slice's fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `main-2.2` (49f5fe3) |
+| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `main-2.2` (49f5fe3), `make check-spares` |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `main-2.2` (49f5fe3) |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `main-2.2` (49f5fe3) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
+| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,955 logic cells) at ROWS = 5 | same | same | `main-2.2` (49f5fe3), `runs/rows.rst` |
+| block size | about 224,000 cells | 105,402 cells (17,762 in the top and 8 x 10,955 in the slices), 96 register files | same | same | `main-2.2` (49f5fe3) (`all_levels_cells`) |
+
+## Release 2.2
+
+Release 2.2 mends two faults of the controller's depth stream
+(`rtl/afd_ctl_sweep.sv`, the specification's Sweep and Controller timing at
+the ports):
+
+- A sweep whose 512th distinct queue is taken in the interval-start cycle
+  (R - 18) was counted as an overrun. The close is now judged one cycle later,
+  once that sample has passed the record.
+- `depth_ready` came straight from a register with a synchronous reset, so it
+  stayed high until the next `clk` edge after `rst_n` fell and a sample could
+  be taken while the controller was in reset. It is now gated with the core
+  reset, which asserts at once. The depth stream is the core domain's only
+  port with a handshake, since descriptors have no backpressure and the
+  AHB-Lite port is on the fabric reset.
+
+The top is laid out again from the mended RTL: its base through the flow, and
+its ECO database by the same 950 MHz round script as in release 2.0, which
+resized 7 cells this time. The slice's RTL did not change, and it ships
+release 2.1's databases. Every ECO script and patch in `eco/` still runs in
+`make signoff`: the slice's fix patches on release 2.0's slice databases, and
+the top's round on the new base, so none is kept outside the build. Release
+2.0's and 2.1's top databases stay buildable from 5892cef and 5d7428e.
+
+The slice flow's spare step now takes the sketch rows from the netlist, as the
+floorplan does. ROWS = 3 now gets through global placement (`runs/rows.rst`,
+run `rows3-global`), and at ROWS = 5 the placement is unchanged. ROWS = 4 was
+not run.
+
+Done:
+
+- RTL, and a directed check of each fault in the top bench (runs `depth` and
+  `reset_core`), each seen to fail on release 2.1's RTL and pass after the
+  mend (`runs/bench.rst`, run `bench-depth`). The bench model lets
+  `depth_ready` fall in R - 17 when the 512th queue is taken in R - 18.
+- The specification, interface and integration notes state the depth stream's
+  timing at an interval start and under `rst_n`, and ten other places where
+  they were silent or untrue were settled, each figure measured by simulation
+  of the RTL: the first descriptor taken after `rst_n`, the decisions after
+  `rst_n` falls, which interval a commit near an interval start applies from,
+  the snapshot copy against STATUS[1], the aborted bits under `rst_n`, the
+  probe before a newly committed queue is stepped, offers that are not taken,
+  each slice's `slice_id`, and the reasons of the two qualified crossings.
+- The new top base and its 950 MHz round (`runs/eco.rst`): 529 spares in 29
+  clusters, the round resized 7 cells (7 of 886, 0.8% of the budget) and met
+  1.052 ns by 10.1 ps in its own reports.
+- The release attempt at 5150718 (`attempt-2.2`, `runs/signoff.rst`) failed
+  the port buffer item at the top: repair in the clock stage had removed the
+  lone buffer of `depth_valid`. Both levels' clock and route stages now buffer
+  the bare inputs again after repair, and the top was laid out once more.
+- The sign-off (`main-2.2`, `runs/signoff.rst`): `afd_slice`, `afd_slice_eco`,
+  `afd_slice_950`, `afd_top` and `afd_top_950` SIGNOFF PASS with `--release`
+  and the lock compared. The steps that had ended passed: the fix and its bad
+  patches, flat timing at 870 MHz and 950 MHz in every mode and corner (hold
+  +13.4 ps at FF, +18.5 ps across a slice boundary), `check-routed` and
+  `check-spares` of both databases, the routed scan shift and four-state reset
+  simulations, the 950 MHz revision's frozen comparison (7 resized of 22,153
+  at the top) and netlist proofs, round 0 at both clocks, and the test round
+  of the ECO code.
+
+Open:
+
+- The release bars were applied in the main build, not in a clean clone:
+  the clean clone of `attempt-2.2` reproduced the first top layout and the
+  slice byte for byte, but a clean-clone run of 49f5fe3 did not fit in the
+  time. The 900 MHz top's sign-off run (`afd_top_eco`) and the steps that wait
+for it (its flat timing, `check-routed`, spare check, simulations, frozen
+comparison, netlist proofs, and the check of the top's views at all three
+clocks) had not ended when this record was written, so the 900 MHz revision of
+the relaid top is not signed off here. Its round 0 meets 1.111 ns by 52.1 ps.
+- The top's mutants check catches 19 of 20 control mutants. The survivor,
+  `armed` stuck at 1 in the commit crossing, could only differ at 1.052 ns in
+  a window of about 0.13 ns of phase between the clocks, which the bench does
+  not reach (`runs/bench.rst`). The two other survivors are equivalent.
+- The figures of the snapshot and commit crossings in the documents come from
+  RTL simulation, where every synchronizer resolves in its first cycle. A real
+  synchronizer can take one cycle more.
+- ROWS = 3 was taken through global placement only.
+- After release 2.1's fix, the slice's remaining spares of three kinds leave
+  cells beyond the 30 um reach (`buf_large` 34.9 um, `aoi21` 30.5 um, `mux2`
+  35.2 um), and the flow run on the current RTL places an 18th slice cluster
+  with 3.02% spares, over the plan's 3% (release 2.1's open items).
+- The register files have typical-only timing views, so every figure through
+  them is an estimate.
 
 ## Release 2.1
 
@@ -78,7 +164,8 @@ spares of `fill2` beside the queue registers decode the class and drive it
 159 um north, and one AOI21 of `share` forms the new next state beside the
 register. The patch applies to the slice's base and ECO database as a round
 of its own, which routes 11 nets again and holds the other 14,147 routed
-nets (the round's log), so that the DEF differs from 2.0's in those nets alone (`runs/eco.rst`). The top's
+nets (the round's log), so that the DEF differs from 2.0's in those nets alone
+(`runs/eco.rst`). The top's
 DEF, netlist and SPEF are 2.0's, its GDS merges the fixed slice, and the
 slice's LEF is 2.0's byte for byte. The plan of the change was reviewed
 (`doc/design_review.rst`, C1 to C5).
@@ -228,6 +315,12 @@ in cycle 1, ahead of the share pipeline, so that one register's next state
 changes and the fix is made from spare cells in metal alone on the databases of
 release 2.0.
 
+Release 2.2 changes the controller's depth stream, for two failing tests of the
+top bench. A sweep closed by an interval start is judged one cycle later, so
+that a sweep completed by the sample taken in the start cycle is no overrun,
+and `depth_ready` is gated with the core reset, so that no sample is taken
+while the controller is in reset. The top is laid out again from this RTL.
+
 ## Build and test
 
 The test command is
@@ -243,14 +336,16 @@ folder; it takes about 15 minutes. The top's placement in CI reads the views of
 the fixed slice, so CI rebuilds release 2.0's slice base from its commit and
 applies the fix to it, and also shows the patch check refusing bad patches.
 
-`make signoff` first builds every database. Release 2.0's databases of both
-levels are rebuilt from commit 5892cef by that commit's own Makefile, flow and
-rounds (`make start-databases`, in `build/start-2.0`; the target fails when
-the commit is not in the checkout's history). The slice's base and ECO
-databases then take the metal fix (`eco/fix.mk`): the registers changed since
-2.0's synthesis, the kept patch checked against the spare list, the round that
-applies it, and the comparison of every net with the start. The top's
-databases are release 2.0's, merged again with the fixed slice's GDS. Then it
+`make signoff` first builds every database. Release 2.0's slice databases are
+rebuilt from commit 5892cef by that commit's own Makefile, flow and rounds
+(`make start-databases`, in `build/start-2.0`; the target fails when the
+commit is not in the checkout's history). They then take the metal fix
+(`eco/fix.mk`): the registers changed since 2.0's synthesis, the kept patch
+checked against the spare list, the round that applies it, and the comparison
+of every net with the start. The top's base is laid out from the current RTL
+with the fixed slice's views, and its ECO database is made by the 950 MHz
+round (`eco/afd_top_950_round1.tcl`) from the base's sign-off parasitics,
+which the sign-off's parasitics check extracts alone beforehand. Then it
 runs each sign-off run and each of the project's own checks as a step, side by
 side where their inputs allow (`SIGNOFF_JOBS`, 3, with `SIGNOFF_CORES`, 4, for
 each sign-off run): the sign-off command on the slice and the top of each revision,
@@ -263,7 +358,8 @@ of the routed netlists, and for the 900 MHz and 950 MHz revisions
 base (`make equiv-eco`, `equiv-eco-950`), the test round of the ECO code
 (`make eco-round-test`), the fix's reports and its patch check on bad
 inputs (`make fix fix-patch-bad`), the revisions' round 0 at their clocks
-(`make eco-reports`, `eco-reports-950`), and last the check of the top's views. A failing step is recorded in `build/signoff_steps` and the others
+(`make eco-reports`, `eco-reports-950`), and last the check of the top's
+views. A failing step is recorded in `build/signoff_steps` and the others
 still run. `SIGNOFF_FLAGS=--release` applies the release bars. `make handoff`
 then gathers the hand-off views.
 
