@@ -210,6 +210,9 @@ include tests/eco_round/eco_round.mk
 # MUTANTS OF THE CONTROL CLASS
 include tests/control_class/control_class.mk
 
+# STALE COMMIT REQUEST AFTER A CORE RESET
+include tests/commit_armed/commit_armed.mk
+
 # SIGN-OFF
 # SIGNOFF_DIR may name another folder of configurations, for a trial of a change
 # to them outside the checkout.
@@ -237,7 +240,7 @@ early-top: $(TOP_PLACED_DEF)
 # README's open items).
 ci:
 	$(MAKE) bench
-	$(MAKE) control-class
+	$(MAKE) control-class commit-armed commit-armed-bad
 	$(MAKE) $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice-placed
 	$(MAKE) early-slice
