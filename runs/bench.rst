@@ -160,17 +160,66 @@ Seeds 2 to 7 gave the same verdicts. The sign-off's design and bench checks
 pass on the mended RTL, and its mutants check catches 28 of 30 (the two
 equivalent survivors above) and 19 of 20 control mutants. The changed RTL
 drew a new control mutant that survives, ``afd_top_commit_cdc.sv`` line 72,
-``armed`` stuck at 1. ``armed`` keeps the core from taking a request that was
-raised before its reset. In the RTL that request is gone before the core
-leaves reset at the base's clock: the ``hclk`` side sees ``rst_n`` within two
-``hclk`` edges (5.0 ns) and withdraws the request at the next (7.5 ns), and the
-core sees it low two ``clk`` edges later (9.8 ns at 1.149 ns), while an 8-cycle
-``rst_n`` keeps the core in reset for at least 10.3 ns. At 1.111 ns the margin
-is 0.3 ns. At 1.052 ns the request can still be seen 9.6 ns after the fall
-while the core may leave reset at 9.5 ns, so the mutant can differ in a window
-of about 0.13 ns of phase between the clocks. The bench runs the core clock at
-1.149 ns and does not search that phase, so this survivor is not caught and is
-listed with the open items. The four drawn mutants of the sweep were caught. Of nine
+``armed`` stuck at 1, which is taken up in the next section. The four drawn mutants of the sweep were caught. Of nine
 mutants of the mended lines made by hand, eight fail a run; the ninth, the
 reset of the new close register removed, is equivalent, because
 ``depth_ready`` is low in reset and the register clears at the first edge.
+
+Commit request at a core reset
+------------------------------
+
+``armed`` keeps the core from taking a commit request that was raised before
+its reset. The ``hclk`` side withdraws that request on the third ``hclk`` edge
+after ``rst_n`` falls (two for its synchronizer, one for the request register),
+at most 7.5 ns after the fall. The core's flops leave reset only on the third
+``clk`` edge after ``rst_n`` rises, because the core's reset synchronizer adds
+two edges, and they see the request through the two-flop synchronizer that
+sampled it on the first of those edges. A request withdrawn before the first
+``clk`` edge after the rise is therefore never seen, and with an 8-cycle
+``rst_n`` that edge comes at least 8.4 ns after the fall at 1.052 ns. The
+record of ``bench-depth`` put a window of about 0.13 ns at 1.052 ns; it left
+out the two edges of the core's reset synchronizer, and there is no window.
+
+``make commit-armed`` runs the commit crossing with both reset synchronizers
+of ``afd_top`` in a bench of its own, 60,000 trials at each clock. Each trial
+raises a request, lets ``rst_n`` fall 0 to 4 ns later, while the request is
+still open, and raises it again 8 cycles later. A random wait before each
+request moves the phase between the clocks, and the run fails unless the fall
+has landed in all 2,500 bins of 50 phases of ``clk`` by 50 of ``hclk``. A
+stale cycle is one in which the core is out of reset and sees the request
+while ``armed`` is low, so the mutant would copy. The run passes when no copy
+is made after a reset. In a second run the fabric's synchronizer of ``rst_n``
+resolves one ``hclk`` cycle late, as a real synchronizer can, which the bench
+makes by forcing its first stage over the first edge after the fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - synchronizers on time: stale cycles, least margin
+     - fabric's synchronizer late: stale cycles, copies
+   * - 1.149 ns
+     - 0, 1.742 ns
+     - 8,705, 0
+   * - 1.111 ns
+     - 0, 1.397 ns
+     - 12,838, 0
+   * - 1.052 ns
+     - 0, 0.923 ns
+     - 30,662, 0
+
+The margin is the time from the request's withdrawal to the first ``clk``
+edge after ``rst_n`` rises. ``make commit-armed-bad`` builds the mutant that
+the sign-off drew: it makes no copy with the synchronizers on time (the
+same 0 stale cycles at 1.052 ns), and with the late synchronizer it takes the
+old request 8,699 times at 1.149 ns and fails, as it should. With ``rst_n``
+held for 7 cycles instead of 8 (``+reset_cycles=7``, outside the
+specification), the margin at 1.052 ns falls to -0.129 ns and 243 stale
+cycles appear with the synchronizers on time.
+
+The mutant therefore differs only when a synchronizer of the design takes its
+second cycle, which no zero-delay simulation of the top shows. The top bench
+cannot force the synchronizer itself, because the sign-off runs the same bench
+on the netlists, where that flop is a cell under a flattened name. The sign-off's mutants check
+keeps counting it as a survivor, and ``make commit-armed-bad`` is the test that
+catches it (run ``commit-armed``, 48a6066).

@@ -134,9 +134,11 @@ comparison, netlist proofs, and the check of the top's views at all three
 clocks) had not ended when this record was written, so the 900 MHz revision of
 the relaid top is not signed off here. Its round 0 meets 1.111 ns by 52.1 ps.
 - The top's mutants check catches 19 of 20 control mutants. The survivor,
-  `armed` stuck at 1 in the commit crossing, could only differ at 1.052 ns in
-  a window of about 0.13 ns of phase between the clocks, which the bench does
-  not reach (`runs/bench.rst`). The two other survivors are equivalent.
+  `armed` stuck at 1 in the commit crossing, differs only when the fabric's
+  synchronizer of `rst_n` takes a second cycle, which no zero-delay simulation
+  of the top shows, and the top bench cannot force a synchronizer that it also
+  meets as a netlist cell. `make commit-armed-bad` catches it in a bench of the
+  crossing alone (`runs/bench.rst`). The two other survivors are equivalent.
 - The figures of the snapshot and commit crossings in the documents come from
   RTL simulation, where every synchronizer resolves in its first cycle. A real
   synchronizer can take one cycle more.
@@ -330,7 +332,8 @@ The test command is
 which runs the sign-off command's design, bench, mutant and coverage checks on
 both levels, takes the slice through placement and proves its netlist equal to
 the RTL, runs the early sign-off checks on both placed levels, the floorplan,
-SLVT, reset, scan and spare checks, and shows each of the project's own checks
+SLVT, reset, scan and spare checks and the commit crossing's test at a core
+reset (`make commit-armed`), and shows each of the project's own checks
 refusing a bad input. `.ci/run` installs what is missing and calls it with an empty home
 folder; it takes about 15 minutes. The top's placement in CI reads the views of
 the fixed slice, so CI rebuilds release 2.0's slice base from its commit and
@@ -367,7 +370,8 @@ Other targets: `make databases` (every database, without the sign-off),
 `make start-compare REFERENCE=FOLDER` (the start databases against another
 build folder, file by file), `make fix-patches` (the patches as the script
 writes them now), `make fix-picture`, `make control-class` (the class 7
-mutants), `make base-classes` (worst paths by class at 870 MHz),
+mutants), `make commit-armed commit-armed-bad` (a commit request at a core
+reset), `make base-classes` (worst paths by class at 870 MHz),
 `make eco-slice-950 eco-top-950` (the ECO database), `make eco-round-test`, `make eco-pictures`,
 `make top-views`, `make spare-pictures`, `make spare-stage`,
 `make synth-slice synth-top`, `make place-slice place-top`,
