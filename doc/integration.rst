@@ -125,9 +125,9 @@ Physical
   stream on the west, AHB-Lite, clocks, resets and test on the north.
 - The block routes on M1 to M7. The chip's grid connects on M7 and above.
 - Static IR drop: the specification's 3% per rail is shared out as 1.0% for
-  the top's grid and 2.0% for each slice's. The top measured 0.37% at
-  870 MHz and 0.40% at 950 MHz, the slice 0.99%, 1.02% and 1.06% at 870, 900
-  and 950 MHz, so the chip's grid above M7 has about 1.5% left.
+  the top's grid and 2.0% for each slice's. The top measured 0.37%, 0.38%
+  and 0.40% at 870, 900 and 950 MHz, the slice 0.99%, 1.02% and 1.06%, so
+  the chip's grid above M7 has about 1.5% left.
 - Scan: 36 chains, 32 of them in the slices (4 each, 756 or 757 flip-flops),
   and 4 in the top (1,634, 1,635, 1,635 and 1,536). Chain 35 is clocked by
   ``hclk``, the others by ``clk``. Shift at 100 MHz with ``scan_en`` and
@@ -248,6 +248,10 @@ before the block's clock tree of about 350 ps at SS. The views are written
 from an extraction of the top made as the sign-off makes it.
 ``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
 wrapper of each view at SS and FF with the port budgets and compares the worst
-slack of each port group with flat timing of both levels. The two agree within
-3.7 ps on every revision (2.5 ps at 950 MHz), and the check fails beyond
-5 ps.
+slack of each port group with flat timing of both levels, and fails beyond
+5 ps. In run ``release-2.2`` every group agrees within 4.2 ps but the
+AHB-Lite outputs, whose setup slack through the SS view is 6.0 ps below flat
+timing at every revision, so the check fails there. The views are written by
+the place-and-route tool, whose timer puts those outputs later than the open
+timer of the flat timing does. The view is the slower of the two, which is
+safe for the chip's setup timing.

@@ -647,8 +647,10 @@ estimate. The commit is the one whose RTL and scripts made the run.
    * - main-2.2
      - both, two databases, three clocks
      - ``make signoff`` with ``--release`` in the main build (``signoff.rst``),
-       the top laid out again with the port buffer fix: five of six configurations SIGNOFF PASS, the 900 MHz top's run not ended when recorded
-     - +59.4 / +90.1 (base), +63.6 / not finished (900 MHz), +4.6 / +10.1 (950 MHz)
+       the top laid out again with the port buffer fix: five of six
+       configurations SIGNOFF PASS, the 900 MHz top's run not ended when the
+       session stopped
+     - +59.4 / +90.1 (base), +63.6 / run not ended (900 MHz), +4.6 / +10.1 (950 MHz)
      - 0
      - +13.4 / +14.0 (FF)
      - 0
@@ -656,6 +658,20 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - top 3,807.3 um2 of cells, 529 spares, 22,153 instances; 7 cells resized
        in the ECO database
      - 49f5fe3
+   * - release-2.2
+     - both, two databases, three clocks
+     - ``make signoff`` with ``--release`` in the main build, 166 minutes
+       (``signoff.rst``): all six configurations SIGNOFF PASS with the lock
+       compared; every step passes but ``top-views`` (the AHB-Lite outputs
+       6.0 ps slower in the top's SS view than in flat timing); ``make
+       handoff``, 72 files
+     - +59.4 / +90.1 (base), +63.6 / +69.1 (900 MHz), +4.6 / +10.1 (950 MHz)
+     - 0
+     - +13.4 / +14.0 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - the databases of main-2.2, up to date for e09585a
+     - e09585a
    * - rows3-global
      - afd_slice
      - global placement with ROWS = 3 (``rows.rst``): stopped in the spare

@@ -23,11 +23,12 @@ clusters (340 cells) in each slice and 29 clusters (529 cells) at the top.
 The slice ships release 2.0's layout with release 2.1's fix in metal and vias
 alone (a descriptor of class 7 is never dropped). Release 2.2 mends two faults
 of the top's controller at the depth stream and lays the top out anew from the
-mended RTL, at both revisions. Its sign-off (`main-2.2`, `runs/signoff.rst`),
-one `make signoff SIGNOFF_FLAGS=--release` in the main build at commit
-49f5fe3, signed off five of the six configurations with SIGNOFF PASS; the 900
-MHz top's run had not ended when this record was written. Figures below name
-the run that made them.
+mended RTL, at both revisions. Its release run (`release-2.2`,
+`runs/signoff.rst`), one `make signoff SIGNOFF_FLAGS=--release` in the main
+build at commit e09585a, signed off all six configurations with SIGNOFF PASS.
+One of the project's own steps failed in that run: the top's Liberty views are
+up to 6.0 ps slower than flat timing at the AHB-Lite outputs, over the check's
+5 ps tolerance (see the open items). Figures below name the run that made them.
 
 ## Targets and results
 
@@ -40,28 +41,28 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `main-2.2` (49f5fe3) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `main-2.2` (49f5fe3) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `main-2.2` (49f5fe3), the same as `release-2.1` (5d7428e) |
-| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `main-2.2` (49f5fe3); `make control-class` for the own mutants, in CI |
-| metal-only fix of the slice (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `main-2.2` (49f5fe3), `make fix` (`runs/eco.rst`) |
-| depth stream (release 2.2) | no overrun for a sweep completed in the start cycle, no sample taken in reset | top runs `depth` and `reset_core` | the same netlist function | the same | the sign-off's RTL and gate-level benches in `main-2.2` (49f5fe3) |
-| core clock, top | as above | setup +90.1 ps, hold +14.0 ps | setup not finished ps, hold not finished ps | setup +10.1 ps, hold +14.0 ps | `main-2.2` (49f5fe3) |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +13.4 ps | not finished | setup +4.6 ps, hold +13.4 ps | `main-2.2` (49f5fe3) |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `main-2.2` (49f5fe3) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.37% (share 1.0%) | slice 1.02%, top not finished% | slice 1.06%, top 0.40% | `main-2.2` (49f5fe3) |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top not finished mW | slice 99.9 mW, top 808.8 mW | `main-2.2` (49f5fe3) |
-| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 7 of 22,153 (0.03%, 0.8% of 886), the shared database | the same; the sign-off counts 0 added, 31 and 7 resized, 0 moved | `make check-frozen`, `check-frozen-950` in `main-2.2` (49f5fe3) |
-| SLVT share | at most 25% per level | slice 1.4%, top 3.3% | slice 1.5%, top 3.3% | slice 1.5%, top 3.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `main-2.2` (49f5fe3) |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 529 in 29 (2.39%), 43.7 um; after the slice's fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `main-2.2` (49f5fe3) |
-| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `main-2.2` (49f5fe3), `make check-spares` |
-| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `main-2.2` (49f5fe3) |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `main-2.2` (49f5fe3) |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `main-2.2` (49f5fe3) |
-| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,955 logic cells) at ROWS = 5 | same | same | `main-2.2` (49f5fe3), `runs/rows.rst` |
-| block size | about 224,000 cells | 105,402 cells (17,762 in the top and 8 x 10,955 in the slices), 96 register files | same | same | `main-2.2` (49f5fe3) (`all_levels_cells`) |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.2` (e09585a) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.2` (e09585a) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.2` (e09585a), the same as `release-2.1` (5d7428e) |
+| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `release-2.2` (e09585a); `make control-class` for the own mutants, in CI |
+| metal-only fix of the slice (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `release-2.2` (e09585a), `make fix` (`runs/eco.rst`) |
+| depth stream (release 2.2) | no overrun for a sweep completed in the start cycle, no sample taken in reset | top runs `depth` and `reset_core` | the same netlist function | the same | the sign-off's RTL and gate-level benches in `release-2.2` (e09585a) |
+| core clock, top | as above | setup +90.1 ps, hold +14.0 ps | setup +69.1 ps, hold +14.0 ps | setup +10.1 ps, hold +14.0 ps | `release-2.2` (e09585a) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.2` (e09585a) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.2` (e09585a) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.37% (share 1.0%) | slice 1.02%, top 0.38% | slice 1.06%, top 0.40% | `release-2.2` (e09585a) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.2` (e09585a) |
+| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 7 of 22,153 (0.03%, 0.8% of 886), the shared database | the same; the sign-off counts 0 added, 31 and 7 resized, 0 moved | `make check-frozen`, `check-frozen-950` in `release-2.2` (e09585a) |
+| SLVT share | at most 25% per level | slice 1.4%, top 3.3% | slice 1.5%, top 3.3% | slice 1.5%, top 3.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.2` (e09585a) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 529 in 29 (2.39%), 43.7 um; after the slice's fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.2` (e09585a) |
+| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.2` (e09585a), `make check-spares` |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-2.2` (e09585a) |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `release-2.2` (e09585a) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
+| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,955 logic cells) at ROWS = 5 | same | same | `release-2.2` (e09585a), `runs/rows.rst` |
+| block size | about 224,000 cells | 105,402 cells (17,762 in the top and 8 x 10,955 in the slices), 96 register files | same | same | `release-2.2` (e09585a) (`all_levels_cells`) |
 
 ## Release 2.2
 
@@ -109,30 +110,38 @@ Done:
 - The new top base and its 950 MHz round (`runs/eco.rst`): 529 spares in 29
   clusters, the round resized 7 cells (7 of 886, 0.8% of the budget) and met
   1.052 ns by 10.1 ps in its own reports.
-- The release attempt at 5150718 (`attempt-2.2`, `runs/signoff.rst`) failed
-  the port buffer item at the top: repair in the clock stage had removed the
-  lone buffer of `depth_valid`. Both levels' clock and route stages now buffer
-  the bare inputs again after repair, and the top was laid out once more.
-- The sign-off (`main-2.2`, `runs/signoff.rst`): `afd_slice`, `afd_slice_eco`,
-  `afd_slice_950`, `afd_top` and `afd_top_950` SIGNOFF PASS with `--release`
-  and the lock compared. The steps that had ended passed: the fix and its bad
-  patches, flat timing at 870 MHz and 950 MHz in every mode and corner (hold
-  +13.4 ps at FF, +18.5 ps across a slice boundary), `check-routed` and
-  `check-spares` of both databases, the routed scan shift and four-state reset
-  simulations, the 950 MHz revision's frozen comparison (7 resized of 22,153
-  at the top) and netlist proofs, round 0 at both clocks, and the test round
-  of the ECO code.
+- Both levels' clock and route stages buffer the bare inputs again after
+  repair, so that every input port keeps its own buffer.
+- The release run (`release-2.2`, `runs/signoff.rst`): `make signoff
+  SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 SIGNOFF_JOBS=3` in the main build at
+  e09585a, 166 minutes. All six configurations SIGNOFF PASS with `--release`
+  and the lock compared. Every step but the check of the top's views passed:
+  the fix and its bad patches, flat timing at each clock in every mode and
+  corner (hold +13.4 ps at FF, +18.5 ps across a slice boundary),
+  `check-routed` and `check-spares` of both databases, the routed scan shift
+  and four-state reset simulations, each revision's frozen comparison (7
+  resized of 22,153 at the top) and netlist proofs, round 0 at both clocks,
+  and the test round of the ECO code. `make handoff` there gathered 72 files.
+- A test of the commit crossing at a core reset (`make commit-armed`, in CI),
+  which catches the sign-off's surviving mutant of `armed`
+  (`runs/bench.rst`).
 
 Open:
 
-- The release bars were applied in the main build, not in a clean clone:
-  the clean clone of `attempt-2.2` reproduced the first top layout and the
-  slice byte for byte, but a clean-clone run of 49f5fe3 did not fit in the
-  time. The 900 MHz top's sign-off run (`afd_top_eco`) and the steps that wait
-for it (its flat timing, `check-routed`, spare check, simulations, frozen
-comparison, netlist proofs, and the check of the top's views at all three
-clocks) had not ended when this record was written, so the 900 MHz revision of
-the relaid top is not signed off here. Its round 0 meets 1.111 ns by 52.1 ps.
+- The check of the top's views fails at all three clocks (`make
+  check-top-views`, step `top-views` of `release-2.2`). The setup slack of
+  the AHB-Lite outputs through the SS view is 654.3 ps against 660.3 ps in
+  flat timing, 6.0 ps apart where the check allows 5 ps. The view is slower,
+  so it is safe for the chip's setup timing. The views are written by the
+  place-and-route tool, whose own timer puts the worst output,
+  `ahb_hrdata[7]`, 5.5 ps later than the open timer does on the same
+  netlist, parasitics and constraints. That difference lies in the output
+  net's delay and slew and is not changed by the choice of delay calculator.
+  Every other port group and the hold check at FF agree within 4.2 ps. The
+  tolerance stays at 5 ps and the step stays failed (`runs/signoff.rst`).
+- The release bars were applied in the main build, not in a clean clone. The
+  clean clone of `attempt-2.2` reproduced the first top layout and the slice
+  byte for byte, but a clean-clone run of the release did not fit in the time.
 - The top's mutants check catches 19 of 20 control mutants. The survivor,
   `armed` stuck at 1 in the commit crossing, differs only when the fabric's
   synchronizer of `rst_n` takes a second cycle, which no zero-delay simulation
