@@ -5,6 +5,9 @@ PNR_FILES := $(wildcard flow/common/*.tcl) flow/common/spares.tsv
 PNR_SETTINGS := $(PNR_VERSION) $(DONT_USE)
 PICTURE_TOOL := openroad
 
+# Timer settings of the top's views, which are held to flat sign-off timing
+PNR_VIEW_SETTINGS := tools/timing_views.tcl
+
 SLICE_PNR := $(BUILD)/afd_slice
 TOP_PNR := $(BUILD)/afd_top
 
