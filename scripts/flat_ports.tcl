@@ -44,6 +44,12 @@ foreach name $slices {
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+# The timer drops the parasitics of a port's net when set_load changes the
+# port's load, so the parasitics are read again behind the constraints.
+read_spef $top_spef
+foreach name $slices {
+  read_spef -path $name $slice_spef
+}
 # The slices' register files keep the wider derate of their typical-only
 # view, which the slice's constraints give them and the top's do not.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]

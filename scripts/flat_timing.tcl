@@ -131,6 +131,12 @@ puts "parasitics: $unannotated drivers without parasitics, $bare of them with lo
 set ::clock_tree_built 1
 read_sdc_strict $sdc_files
 set_propagated_clock [all_clocks]
+# The timer drops the parasitics of a port's net when set_load changes the
+# port's load, so the parasitics are read again behind the constraints.
+read_spef $top_spef
+foreach name $slices {
+  read_spef -path $name $slice_spef
+}
 
 # The top's constraints do not name the slices' register files, so the wider
 # derate of their typical-only view is repeated from the slice's constraints.

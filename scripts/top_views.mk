@@ -42,11 +42,11 @@ check_top_view = failed=; \
 # and in the check's folder NAME the flat port slacks from the two sign-off
 # runs named and check-top-viewsSUFFIX.
 define top_views
-$(9)/inputs.sha256: $(5) FORCE
+$(9)/inputs.sha256: $(5) $(PNR_VIEW_SETTINGS) FORCE
 	@for file in $(3)/final/afd_top.odb $(3)/final/afd_top.def $(4)/afd_slice.lef $(TOP_VIEW_CORNERS:%=$(4)/afd_slice_%.lib); do \
 		test -e $$$$file || { echo "views of afd_top, $(8): no $$$$file"; exit 1; }; done
 	@$$(call stamp,$$@,$(3)/final/afd_top.odb $(3)/final/afd_top.def $(4)/afd_slice.lef $(TOP_VIEW_CORNERS:%=$(4)/afd_slice_%.lib) \
-		$(5) flow/afd_top/views.tcl scripts/extract.tcl $(PNR_FILES),$(PNR_SETTINGS))
+		$(5) flow/afd_top/views.tcl $(PNR_VIEW_SETTINGS) scripts/extract.tcl $(PNR_FILES),$(PNR_SETTINGS))
 
 $(9)/afd_top.lef $(TOP_VIEW_CORNERS:%=$(9)/afd_top_%.lib) $(9)/afd_top.spef &: $(9)/inputs.sha256
 	@mkdir -p $(9)
@@ -55,7 +55,7 @@ $(9)/afd_top.lef $(TOP_VIEW_CORNERS:%=$(9)/afd_top_%.lib) $(9)/afd_top.spef &: $
 	@for corner in $(TOP_VIEW_CORNERS); do \
 		echo "views of afd_top, $(8), $$$$corner, log in $(9)/views_$$$$corner.log"; \
 		env FLOW_HOME=$(FLOW_HOME) RESULTS=$(3) VIEWS=$(9) CORNER=$$$$corner SLICE_LEF=$(4)/afd_slice.lef SLICE_LIBS=$(4)/afd_slice_%c.lib \
-			VIEW_SDC=$(5) VIEW_SPEF=$(9)/afd_top.spef $(PNR_TOOL) -exit flow/afd_top/views.tcl > $(9)/views_$$$$corner.log 2>&1 \
+			VIEW_SDC=$(5) VIEW_SPEF=$(9)/afd_top.spef VIEW_TIMER_SETTINGS=$(PNR_VIEW_SETTINGS) $(PNR_TOOL) -exit flow/afd_top/views.tcl > $(9)/views_$$$$corner.log 2>&1 \
 			|| { grep -E '^Error|ERROR|error' $(9)/views_$$$$corner.log | tail -5; exit 1; }; \
 	done
 	@grep -h '^views:' $(9)/views_SS.log

@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# The views must follow flat sign-off timing, so the timer takes the settings
+# that make it time gates as the sign-off timer does.
+source $::env(VIEW_TIMER_SETTINGS)
+
 # A revision that shares another's database writes its views apart.
 set views $::env(RESULTS)/views
 if {[info exists ::env(VIEWS)]} {
