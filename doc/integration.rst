@@ -249,9 +249,7 @@ from an extraction of the top made as the sign-off makes it.
 ``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
 wrapper of each view at SS and FF with the port budgets and compares the worst
 slack of each port group with flat timing of both levels, and fails beyond
-5 ps. In run ``release-2.2`` every group agrees within 4.2 ps but the
-AHB-Lite outputs, whose setup slack through the SS view is 6.0 ps below flat
-timing at every revision, so the check fails there. The views are written by
-the place-and-route tool, whose timer puts those outputs later than the open
-timer of the flat timing does. The view is the slower of the two, which is
-safe for the chip's setup timing.
+5 ps. The views are written with the inputs of one gate timed one by one, as
+the sign-off's timer times them. In run ``views-2.2`` every group agrees
+within 3.0 ps at SS, where the view is always the slower, and within 0.4 ps
+at FF, at all three clocks.

@@ -672,6 +672,20 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 0 beyond the kit's stock markers
      - the databases of main-2.2, up to date for e09585a
      - e09585a
+   * - views-2.2
+     - afd_top, three clocks
+     - the top's views written again with inputs of one gate timed one by
+       one, and the flat port slacks with the output ports' wires
+       (``signoff.rst``, Views of the top): ``check-top-views`` passes at
+       870, 900 and 950 MHz, every group within 3.0 ps at SS and 0.4 ps at
+       FF; flat timing unchanged
+     - +59.4 / +63.6 / +4.6 (flat)
+     - 0
+     - +13.4 (flat, FF)
+     - 
+     - 
+     - the databases of release-2.2
+     - ceef04f
    * - rows3-global
      - afd_slice
      - global placement with ROWS = 3 (``rows.rst``): stopped in the spare

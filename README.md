@@ -26,9 +26,10 @@ of the top's controller at the depth stream and lays the top out anew from the
 mended RTL, at both revisions. Its release run (`release-2.2`,
 `runs/signoff.rst`), one `make signoff SIGNOFF_FLAGS=--release` in the main
 build at commit e09585a, signed off all six configurations with SIGNOFF PASS.
-One of the project's own steps failed in that run: the top's Liberty views are
+One of the project's own steps failed in that run: the top's Liberty views were
 up to 6.0 ps slower than flat timing at the AHB-Lite outputs, over the check's
-5 ps tolerance (see the open items). Figures below name the run that made them.
+5 ps tolerance. With the cause mended, that check passes at every clock (run
+`views-2.2`). Figures below name the run that made them.
 
 ## Targets and results
 
@@ -122,23 +123,19 @@ Done:
   and four-state reset simulations, each revision's frozen comparison (7
   resized of 22,153 at the top) and netlist proofs, round 0 at both clocks,
   and the test round of the ECO code. `make handoff` there gathered 72 files.
+- The check of the top's views, which failed in `release-2.2` at the
+  AHB-Lite outputs by 6.0 ps, passes at all three clocks (run `views-2.2`,
+  `runs/signoff.rst`). The place-and-route tool's timer had timed the inputs
+  of one gate as switching together, which the sign-off's timer does not, and
+  the flat scripts had lost the output ports' wires by reading the
+  constraints after the parasitics. Both are mended, and every port group now
+  agrees within 3.0 ps at SS and 0.4 ps at FF, with the tolerance still 5 ps.
 - A test of the commit crossing at a core reset (`make commit-armed`, in CI),
   which catches the sign-off's surviving mutant of `armed`
   (`runs/bench.rst`).
 
 Open:
 
-- The check of the top's views fails at all three clocks (`make
-  check-top-views`, step `top-views` of `release-2.2`). The setup slack of
-  the AHB-Lite outputs through the SS view is 654.3 ps against 660.3 ps in
-  flat timing, 6.0 ps apart where the check allows 5 ps. The view is slower,
-  so it is safe for the chip's setup timing. The views are written by the
-  place-and-route tool, whose own timer puts the worst output,
-  `ahb_hrdata[7]`, 5.5 ps later than the open timer does on the same
-  netlist, parasitics and constraints. That difference lies in the output
-  net's delay and slew and is not changed by the choice of delay calculator.
-  Every other port group and the hold check at FF agree within 4.2 ps. The
-  tolerance stays at 5 ps and the step stays failed (`runs/signoff.rst`).
 - The release bars were applied in the main build, not in a clean clone. The
   clean clone of `attempt-2.2` reproduced the first top layout and the slice
   byte for byte, but a clean-clone run of the release did not fit in the time.
@@ -156,6 +153,9 @@ Open:
   cells beyond the 30 um reach (`buf_large` 34.9 um, `aoi21` 30.5 um, `mux2`
   35.2 um), and the flow run on the current RTL places an 18th slice cluster
   with 3.02% spares, over the plan's 3% (release 2.1's open items).
+- The slice's views are still written with the inputs of one gate timed as
+  switching together, since the top was laid out and signed off with them.
+  How far their arcs lie from flat timing of the slice was not measured.
 - The register files have typical-only timing views, so every figure through
   them is an estimate.
 
