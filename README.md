@@ -130,6 +130,8 @@ Done:
   the flat scripts had lost the output ports' wires by reading the
   constraints after the parasitics. Both are mended, and every port group now
   agrees within 3.0 ps at SS and 0.4 ps at FF, with the tolerance still 5 ps.
+  The slice's views, written as before, have the same port arcs and checks
+  either way. Only their minimum period moves (0.6 ps at SS, 5.9 ps at FF).
 - A test of the commit crossing at a core reset (`make commit-armed`, in CI),
   which catches the sign-off's surviving mutant of `armed`
   (`runs/bench.rst`).
@@ -153,9 +155,6 @@ Open:
   cells beyond the 30 um reach (`buf_large` 34.9 um, `aoi21` 30.5 um, `mux2`
   35.2 um), and the flow run on the current RTL places an 18th slice cluster
   with 3.02% spares, over the plan's 3% (release 2.1's open items).
-- The slice's views are still written with the inputs of one gate timed as
-  switching together, since the top was laid out and signed off with them.
-  How far their arcs lie from flat timing of the slice was not measured.
 - The register files have typical-only timing views, so every figure through
   them is an estimate.
 
