@@ -27,6 +27,9 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc_strict $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# The timer drops the parasitics of a port's net when set_load changes the
+# port's load, so the parasitics are read again behind the constraints.
+read_spef $spef
 
 # Every loaded net must carry parasitics, or the figures are not the layout's.
 with_output_to_variable annotation {report_parasitic_annotation}

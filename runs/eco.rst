@@ -913,6 +913,10 @@ Round 1 by class at 1.052 ns::
 Hold at FF is +13.4 ps in both modes, up from +6.4 ps on the old base, whose
 worst hold path was the controller input ``ctl_write_fair[3]``.
 
+The shift figures above left out the wire to the scan output ports, which the
+reports have read since release 2.2 (``signoff.rst``, Views of the top). With
+it, the shift setup of the ECO database is +6,310.3 ps.
+
 Top
 ---
 
