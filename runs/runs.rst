@@ -686,6 +686,18 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 
      - the databases of release-2.2
      - ceef04f
+   * - clean-2.2
+     - both, two databases, three clocks
+     - ``make signoff`` with ``--release`` in a clean clone, 177 minutes
+       (``signoff.rst``): all six configurations SIGNOFF PASS, every step
+       passes, the top's views check included; ``make handoff``, 72 files
+     - +59.4 / +90.1 (base), +63.6 / +69.1 (900 MHz), +4.6 / +10.1 (950 MHz)
+     - 0
+     - +13.4 / +14.0 (FF)
+     - 0
+     - 0 beyond the kit's stock markers
+     - the databases of release-2.2, byte for byte
+     - ceef04f
    * - rows3-global
      - afd_slice
      - global placement with ROWS = 3 (``rows.rst``): stopped in the spare

@@ -23,13 +23,11 @@ clusters (340 cells) in each slice and 29 clusters (529 cells) at the top.
 The slice ships release 2.0's layout with release 2.1's fix in metal and vias
 alone (a descriptor of class 7 is never dropped). Release 2.2 mends two faults
 of the top's controller at the depth stream and lays the top out anew from the
-mended RTL, at both revisions. Its release run (`release-2.2`,
-`runs/signoff.rst`), one `make signoff SIGNOFF_FLAGS=--release` in the main
-build at commit e09585a, signed off all six configurations with SIGNOFF PASS.
-One of the project's own steps failed in that run: the top's Liberty views were
-up to 6.0 ps slower than flat timing at the AHB-Lite outputs, over the check's
-5 ps tolerance. With the cause mended, that check passes at every clock (run
-`views-2.2`). Figures below name the run that made them.
+mended RTL, at both revisions. Its release run (`clean-2.2`,
+`runs/signoff.rst`), one `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit ceef04f, signed off all six configurations with SIGNOFF PASS,
+and every one of the project's own steps passed. Figures below name the run
+that made them.
 
 ## Targets and results
 
@@ -42,28 +40,28 @@ files rest on their typical-only view and are estimates.
 | target | specification | base (870 MHz) | 900 MHz | 950 MHz | run |
 |---|---|---|---|---|---|
 | database | | base | ECO | ECO | |
-| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `release-2.2` (e09585a) |
-| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `release-2.2` (e09585a) |
-| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.2` (e09585a), the same as `release-2.1` (5d7428e) |
-| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `release-2.2` (e09585a); `make control-class` for the own mutants, in CI |
-| metal-only fix of the slice (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `release-2.2` (e09585a), `make fix` (`runs/eco.rst`) |
-| depth stream (release 2.2) | no overrun for a sweep completed in the start cycle, no sample taken in reset | top runs `depth` and `reset_core` | the same netlist function | the same | the sign-off's RTL and gate-level benches in `release-2.2` (e09585a) |
-| core clock, top | as above | setup +90.1 ps, hold +14.0 ps | setup +69.1 ps, hold +14.0 ps | setup +10.1 ps, hold +14.0 ps | `release-2.2` (e09585a) |
-| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `release-2.2` (e09585a) |
-| fabric clock | 2.5 ns | met in every mode and corner | met | met | `release-2.2` (e09585a) |
-| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.37% (share 1.0%) | slice 1.02%, top 0.38% | slice 1.06%, top 0.40% | `release-2.2` (e09585a) |
-| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `release-2.2` (e09585a) |
-| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 7 of 22,153 (0.03%, 0.8% of 886), the shared database | the same; the sign-off counts 0 added, 31 and 7 resized, 0 moved | `make check-frozen`, `check-frozen-950` in `release-2.2` (e09585a) |
-| SLVT share | at most 25% per level | slice 1.4%, top 3.3% | slice 1.5%, top 3.3% | slice 1.5%, top 3.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `release-2.2` (e09585a) |
-| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 529 in 29 (2.39%), 43.7 um; after the slice's fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `release-2.2` (e09585a) |
-| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `release-2.2` (e09585a), `make check-spares` |
-| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
-| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
-| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `release-2.2` (e09585a) |
-| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `release-2.2` (e09585a) |
-| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `release-2.2` (e09585a) |
-| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,955 logic cells) at ROWS = 5 | same | same | `release-2.2` (e09585a), `runs/rows.rst` |
-| block size | about 224,000 cells | 105,402 cells (17,762 in the top and 8 x 10,955 in the slices), 96 register files | same | same | `release-2.2` (e09585a) (`all_levels_cells`) |
+| decisions per cycle and slice | 100% | 100% | 100% | 100% | bench `workload` in `clean-2.2` (ceef04f) |
+| descriptor to decision | at most 12 cycles | 12 | 12 | 12 | bench `workload` in `clean-2.2` (ceef04f) |
+| core clock, slice | 1.149 ns, 1.111 ns, 1.052 ns | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `clean-2.2` (ceef04f), the same as `release-2.1` (5d7428e) |
+| class 7 never dropped (release 2.1) | dec_drop and ctl_drop low for class 7, counted in the sketch | bench `control` (845 class-7 packets, none dropped; class 6 and others still dropped), top `snapshot` (drop counters), 2 own mutants killed | the same netlist function | the same | runs `control` and `snapshot` of the sign-off's RTL and gate-level benches in `clean-2.2` (ceef04f); `make control-class` for the own mutants, in CI |
+| metal-only fix of the slice (release 2.1) | metal and vias alone on 2.0's databases | 4 spares, 11 nets routed again (255 um of wire added), 0 cells added, removed, moved or resized, new paths +774.9 ps setup, +60.3 ps hold | the same 4 spares and 11 nets, new paths +736.7 ps, +58.8 ps | new paths +677.7 ps, +58.8 ps | `[frozen]` in `clean-2.2` (ceef04f), `make fix` (`runs/eco.rst`) |
+| depth stream (release 2.2) | no overrun for a sweep completed in the start cycle, no sample taken in reset | top runs `depth` and `reset_core` | the same netlist function | the same | the sign-off's RTL and gate-level benches in `clean-2.2` (ceef04f) |
+| core clock, top | as above | setup +90.1 ps, hold +14.0 ps | setup +69.1 ps, hold +14.0 ps | setup +10.1 ps, hold +14.0 ps | `clean-2.2` (ceef04f) |
+| flat timing across the hierarchy | every mode and corner | setup +59.4 ps, hold +13.4 ps | setup +63.6 ps, hold +13.4 ps | setup +4.6 ps, hold +13.4 ps | `clean-2.2` (ceef04f) |
+| fabric clock | 2.5 ns | met in every mode and corner | met | met | `clean-2.2` (ceef04f) |
+| static IR drop | 3% per rail, shared | slice 0.99% (share 2.0%), top 0.37% (share 1.0%) | slice 1.02%, top 0.38% | slice 1.06%, top 0.40% | `clean-2.2` (ceef04f) |
+| power at TT, workload at the revision's clock | | slice 94.0 mW, top 760.5 mW | slice 96.2 mW, top 778.4 mW | slice 99.9 mW, top 808.8 mW | `clean-2.2` (ceef04f) |
+| ECO changed instances | at most 4% per level | | slice 31 of 13,029 (0.24%, 6.0% of 521), top 7 of 22,153 (0.03%, 0.8% of 886), the shared database | the same; the sign-off counts 0 added, 31 and 7 resized, 0 moved | `make check-frozen`, `check-frozen-950` in `clean-2.2` (ceef04f) |
+| SLVT share | at most 25% per level | slice 1.4%, top 3.3% | slice 1.5%, top 3.3% | slice 1.5%, top 3.3% | `make check-routed`, `check-routed-eco`, `check-routed-eco-950` in `clean-2.2` (ceef04f) |
+| spare cells | 1% to 3% of the instances, reach about 30 um (slice) and 50 um (top) | slice 340 cells in 17 clusters (2.61%), largest reach 26.6 um; top 529 in 29 (2.39%), 43.7 um; after the slice's fix 336 slice spares left, and the remaining reach of `buf_large` (34.9 um), `aoi21` (30.5 um) and `mux2` (35.2 um) is past 30 um | same cells and places | same cells and places | `make check-spares` in `clean-2.2` (ceef04f) |
+| slice utilization | 53% | 54.43% with spares, 54.0% without | same cells and places | same cells and places | `clean-2.2` (ceef04f), `make check-spares` |
+| channels between slices | at most 12 um | 10.368 um | same layout | same layout | `make check-routed` in `clean-2.2` (ceef04f) |
+| keep-out | about 6%, north-east, no cells or wires | 5.99%, none | same layout | same layout | `make check-routed` in `clean-2.2` (ceef04f) |
+| die area | slice at most 10,722 um2, top at most 179,510 um2 | 10,721.5 and 179,509.9 um2 | same layout | same layout | `clean-2.2` (ceef04f) |
+| outline | about twice as wide as tall | 597.888 x 300.240 um (1.99) | same layout | same layout | `clean-2.2` (ceef04f) |
+| routing layers | slice M1 to M6, top M1 to M7 | as specified | same layout | same layout | `make check-routed` in `clean-2.2` (ceef04f) |
+| slice size | about 26,000 cells | 13,357 placed cells with 340 spares (10,955 logic cells) at ROWS = 5 | same | same | `clean-2.2` (ceef04f), `runs/rows.rst` |
+| block size | about 224,000 cells | 105,402 cells (17,762 in the top and 8 x 10,955 in the slices), 96 register files | same | same | `clean-2.2` (ceef04f) (`all_levels_cells`) |
 
 ## Release 2.2
 
@@ -113,16 +111,21 @@ Done:
   1.052 ns by 10.1 ps in its own reports.
 - Both levels' clock and route stages buffer the bare inputs again after
   repair, so that every input port keeps its own buffer.
-- The release run (`release-2.2`, `runs/signoff.rst`): `make signoff
-  SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 SIGNOFF_JOBS=3` in the main build at
-  e09585a, 166 minutes. All six configurations SIGNOFF PASS with `--release`
-  and the lock compared. Every step but the check of the top's views passed:
-  the fix and its bad patches, flat timing at each clock in every mode and
-  corner (hold +13.4 ps at FF, +18.5 ps across a slice boundary),
-  `check-routed` and `check-spares` of both databases, the routed scan shift
-  and four-state reset simulations, each revision's frozen comparison (7
-  resized of 22,153 at the top) and netlist proofs, round 0 at both clocks,
-  and the test round of the ECO code. `make handoff` there gathered 72 files.
+- The release run (`clean-2.2`, `runs/signoff.rst`): `make signoff
+  SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 SIGNOFF_JOBS=3` in a clean clone of
+  ceef04f with an empty build folder, 177 minutes. All six configurations
+  SIGNOFF PASS with `--release`, and every step passed: the fix and its bad
+  patches, flat timing at each clock in every mode and corner (hold +13.4 ps
+  at FF, +18.5 ps across a slice boundary), `check-routed` and `check-spares`
+  of both databases, the routed scan shift and four-state reset simulations,
+  each revision's frozen comparison (7 resized of 22,153 at the top) and
+  netlist proofs, round 0 at both clocks, the test round of the ECO code and
+  the check of the top's views. Its databases and views equal the main
+  build's byte for byte, and `make handoff` there gathered 72 files. The
+  clone has no locked limits beside it, so the lock was compared by `signoff
+  lock` in the main checkout (LOCK PASS). The main build's run `release-2.2`
+  at e09585a gave the same figures with the lock compared, and failed only
+  the check of the top's views.
 - The check of the top's views, which failed in `release-2.2` at the
   AHB-Lite outputs by 6.0 ps, passes at all three clocks (run `views-2.2`,
   `runs/signoff.rst`). The place-and-route tool's timer had timed the inputs
@@ -132,15 +135,14 @@ Done:
   agrees within 3.0 ps at SS and 0.4 ps at FF, with the tolerance still 5 ps.
   The slice's views, written as before, have the same port arcs and checks
   either way. Only their minimum period moves (0.6 ps at SS, 5.9 ps at FF).
+  The ECO reports took the same mend after `clean-2.2` (17b503a), which
+  moves only the slice's scan shift setup, by 1 ps.
 - A test of the commit crossing at a core reset (`make commit-armed`, in CI),
   which catches the sign-off's surviving mutant of `armed`
   (`runs/bench.rst`).
 
 Open:
 
-- The release bars were applied in the main build, not in a clean clone. The
-  clean clone of `attempt-2.2` reproduced the first top layout and the slice
-  byte for byte, but a clean-clone run of the release did not fit in the time.
 - The top's mutants check catches 19 of 20 control mutants. The survivor,
   `armed` stuck at 1 in the commit crossing, differs only when the fabric's
   synchronizer of `rst_n` takes a second cycle, which no zero-delay simulation
