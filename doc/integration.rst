@@ -246,10 +246,13 @@ its own cells and adds no check derate. Port budgets count from the mean clock
 arrival at the block's registers, not from the view's clock pin, which lies
 before the block's clock tree of about 350 ps at SS. The views are written
 from an extraction of the top made as the sign-off makes it.
-``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance
-wrapper of each view at SS and FF with the port budgets and compares the worst
-slack of each port group with flat timing of both levels, and fails beyond
-5 ps. The views are written with the inputs of one gate timed one by one, as
-the sign-off's timer times them. In run ``views-2.2`` every group agrees
-within 3.0 ps at SS, where the view is always the slower, and within 0.4 ps
-at FF, at all three clocks.
+``make check-top-views`` (and ``-eco``, ``-950``) times a one-instance wrapper
+of each view at SS and FF with the port budgets and compares the worst slack
+of each port group with flat timing of both levels, and fails beyond 5 ps. The
+views are written with the inputs of one gate timed one by one, as the
+sign-off's timer times them. In runs ``views-2.2`` and ``views-2.2r`` every
+group agrees within 3.0 ps at SS, where the view is always the slower, and
+within 0.8 ps at FF over the three clocks. At FF the view can be the faster:
+at 870 MHz it gives the descriptor inputs 0.8 ps and the decision outputs 0.5
+ps more hold slack than flat timing, so a hold budget read from the view keeps
+0.8 ps in hand.

@@ -677,7 +677,7 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - the top's views written again with inputs of one gate timed one by
        one, and the flat port slacks with the output ports' wires
        (``signoff.rst``, Views of the top): ``check-top-views`` passes at
-       870, 900 and 950 MHz, every group within 3.0 ps at SS and 0.4 ps at
+       870, 900 and 950 MHz, every group within 3.0 ps at SS and 0.8 ps at
        FF; flat timing unchanged
      - +59.4 / +63.6 / +4.6 (flat)
      - 0
@@ -686,6 +686,19 @@ estimate. The commit is the one whose RTL and scripts made the run.
      - 
      - the databases of release-2.2
      - ceef04f
+   * - views-2.2r
+     - afd_top, 870 MHz
+     - the base's views check again in a clean clone of af5c9b4 with the
+       base's databases and sign-off runs (``signoff.rst``, Views of the
+       top): the same SS table as ``views-2.2``, at FF every group within
+       0.8 ps (``desc_in``, view the faster)
+     - +59.4 / +90.1
+     - 0
+     - +13.4 / +14.0 (FF)
+     - 
+     - 
+     - the base's databases, rebuilt
+     - af5c9b4
    * - clean-2.2
      - both, two databases, three clocks
      - ``make signoff`` with ``--release`` in a clean clone, 177 minutes

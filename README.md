@@ -126,15 +126,17 @@ Done:
   lock` in the main checkout (LOCK PASS). The main build's run `release-2.2`
   at e09585a gave the same figures with the lock compared, and failed only
   the check of the top's views.
-- The check of the top's views, which failed in `release-2.2` at the
-  AHB-Lite outputs by 6.0 ps, passes at all three clocks (run `views-2.2`,
-  `runs/signoff.rst`). The place-and-route tool's timer had timed the inputs
-  of one gate as switching together, which the sign-off's timer does not, and
-  the flat scripts had lost the output ports' wires by reading the
-  constraints after the parasitics. Both are mended, and every port group now
-  agrees within 3.0 ps at SS and 0.4 ps at FF, with the tolerance still 5 ps.
-  The slice's views, written as before, have the same port arcs and checks
-  either way. Only their minimum period moves (0.6 ps at SS, 5.9 ps at FF).
+- The check of the top's views, which failed in `release-2.2` at the AHB-Lite
+  outputs by 6.0 ps, passes at all three clocks (runs `views-2.2` and
+  `views-2.2r`, `runs/signoff.rst`). The place-and-route tool's timer had
+  timed the inputs of one gate as switching together, which the sign-off's
+  timer does not, and the flat scripts had lost the output ports' wires by
+  reading the constraints after the parasitics. Both are mended, and every
+  port group now agrees within 3.0 ps at SS and 0.8 ps at FF, with the
+  tolerance still 5 ps. At FF the view can be the faster: it gives the base's
+  descriptor inputs 0.8 ps more hold slack than flat timing. The slice's
+  views, written as before, have the same port arcs and checks either way.
+  Only their minimum period moves (0.6 ps at SS, 5.9 ps at FF).
   The ECO reports took the same mend after `clean-2.2` (17b503a), which
   moves only the slice's scan shift setup, by 1 ps.
 - A test of the commit crossing at a core reset (`make commit-armed`, in CI),
